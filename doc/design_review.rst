@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, each working concrete cases through it. A second
+review of the plan followed later. The table keeps every fault that held,
+with the fix that the specification now carries and the test or run that
+covers it. Bench runs are named by their plusargs (*Verification plan*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - Flops reset synchronously while clock gates stayed closed in reset. A
+       core reset between symbols left the shadows enabled, the store clear
+       never ran, and gate enables and ``fft_tready`` stayed unknown.
+     - high
+     - Every gate enable includes its domain's reset and the store clear. A
+       reset pulse lasts at least 8 cycles.
+     - Four-state Icarus run; ``+test=core_reset``
+   * - DR-2
+     - With the store, correlator and tracker gated to the band, band start
+       100 lost the first read and the last write-back, and start 177 wrote
+       into the next antenna's addresses.
+     - high
+     - Window from one RB before the band until 40 cycles after its last
+       beat. Pending writes carry their own address.
+     - ``+test=band_edges`` (start 0, 100, 177)
+   * - DR-3
+     - One word register served rotator 2, the subtract stage and the
+       write-back, so beats 9 to 11 of an RB used the next RB's word.
+     - high
+     - "current" at S2 for rotator 2 and the tracker, "held" from S6 for the
+       subtract stage, write-back from "held" after the RB's last beat.
+     - ``+test=converge`` (case ``adjacent``)
+   * - DR-4
+     - The configuration switched at the top's boundary while partitions
+       latch at their own start of symbol, so a new band start reloaded a
+       sequence stepped to the old one.
+     - high
+     - One context snapshot of every per-symbol field, latched whole at SOS
+       with a symbol-number match.
+     - ``+test=reconfig``
+   * - DR-5
+     - A toggle handshake for APPLY with one side reset alone made up or lost
+       requests.
+     - high
+     - Four-phase level handshake idle at both reset values. ERROR for APPLY
+       while busy or during a core reset.
+     - ``+test=apply``, ``+test=core_reset``, ``+test=fabric_reset``
+   * - DR-6
+     - ``hresetn`` through a synchronizer lost the first transfer after
+       reset. The bus valid flops on ``rst_n`` dropped bus beats.
+     - high
+     - ``hresetn`` is timed as an AHB input and resets the register file
+       directly. The bus has no reset.
+     - ``+test=fabric_reset``, ``+test=core_reset``, ``+test=bus``
+   * - DR-7
+     - The discriminator wraps at half a turn over 12 subcarriers, so the
+       loop pulls in only about 1.39 us and a 10 us delay never locks.
+     - high
+     - DELAY preloads every slope at a flush and after a core reset. The loop
+       removes the remainder.
+     - ``+test=pullin``
+   * - DR-8
+     - The RB sum is ``12 sqrt(2) h`` and rebuilding with ``q`` gave a gain of
+       24.
+     - high
+     - Write-back scales by 85/2048 (1/24 within 0.4%), residual by 1/12.
+     - ``+test=converge`` (depth against the model)
+   * - DR-9
+     - The next stepping's bypass of counts below two fails every A0 test and
+       has no test of its own.
+     - high
+     - The stepping's patch changes the model and the bench too, with runs
+       for counts 0, 1 and 2, a clip per partition and the flag across the
+       crossing.
+     - Not built yet (next stepping)
+   * - DR-10
+     - A 0.62 ns ``s_*`` budget left the top 220 ps for 270 ps of wire to the
+       far partition.
+     - medium
+     - ``s_*`` input 0.70 ns, S0 a bare register, repeaters in every channel.
+     - Placed timing of the top; flat timing once routed
+   * - DR-11
+     - Spares at 3% at insertion fall to about 2.5% after the tree and repair.
+     - medium
+     - Spares sized at 3.7% at insertion and measured on the routed
+       database.
+     - Spare-share script at placement, then on the routed database
+   * - R2-1
+     - The tracker removed a phase ramp that the stored channels already
+       held, so after it started the reconstruction turned away from the
+       estimates and cancellation fell apart until smoothing relearned them.
+     - high
+     - Acquisition per antenna after a flush works on the RB sums and writes
+       nothing back. Tracking multiplies each RB sum by its conjugated stored
+       channel first, so it follows only drift against the estimates. APPLY
+       no longer reloads slopes.
+     - ``+test=converge``, ``+test=pullin``
+   * - R2-2
+     - A flush or delay preload carried only in the context of a symbol
+       without an uplink stream, or in one that a partition missed, was lost.
+     - high
+     - A flush sequence number in every context. A partition flushes between
+       symbols whenever the number differs from its last.
+     - ``+test=framing`` (context miss around a flush)
+   * - R2-3
+     - A fabric reset during APPLY could let the core load a half-reset
+       holding register, and a core reset during BUSY let the core load a
+       request after reset.
+     - high
+     - Holding register without reset behind a gate that only an accepted
+       APPLY opens. The request is withdrawn on a core reset and the core
+       must see it low before honouring another.
+     - ``+test=core_reset``, ``+test=fabric_reset``
+   * - R2-4
+     - The 24-bit residual field could not hold a mean power of up to 2^31,
+       so it wrapped and noise passed the tracker's power test.
+     - medium
+     - The field holds the mean divided by 256, rounded and saturated. The
+       power test compares against the same scale.
+     - Model test of the field's saturation; ``+test=converge``
+   * - R2-5
+     - An ERROR for APPLY, which is known only from write data, cannot leave
+       in the first data-phase cycle at zero wait states.
+     - medium
+     - Every CTRL write has one wait state and answers from registered data.
+       Other accesses keep zero wait states.
+     - ``+test=apply``

@@ -1,0 +1,565 @@
+Jhumar-RIM specification
+========================
+
+Jhumar-RIM cancels remote interference in the uplink of a 64T64R radio unit.
+During atmospheric ducting a distant cell's downlink reference signal lands in
+our early uplink symbols. Inside our FFT window it is a known QPSK Gold
+sequence, scaled by a channel per antenna and resource block (RB) and turned by
+a linear phase ramp across subcarriers. We estimate the channel per RB and
+antenna, track the ramp, rebuild the interference and subtract it, one
+subcarrier per cycle at 1.0 GHz.
+
+The block is eight identical partitions (``rim_partition``, instances
+``u_part0`` to ``u_part7``) and a top (``rim_top``) on ASAP7. Each partition
+serves one 32-bit AXI4-Stream from the FFT engine to the fronthaul compressor.
+The top holds the AHB-Lite register file, the clock-domain crossings, slot
+timing, the per-symbol seed computation and the pass-through beam-weight bus.
+Ports and registers are specified in the interface document
+(*Jhumar-RIM interface*), which is the reference for verification.
+
+Numbers we design to
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Subcarriers per antenna-symbol
+     - 3,276 (273 RBs of 12)
+   * - Antenna-symbols per symbol
+     - 1 to 8 (ANTENNAS register), 8 in normal operation
+   * - Beats per symbol per partition
+     - 26,208 at 8 antennas, 26.2 us at 1.0 GHz against a 35.7 us symbol
+   * - Cancellation band
+     - ``NUM_RB`` = 96 RBs from a programmable start RB (0 to 177)
+   * - Estimate word
+     - 64 bits: channel I 16, channel Q 16, residual power 24, update count 8
+   * - Estimate store
+     - 8 x ``NUM_RB`` words in ``NUM_RB``/32 = 3 macros of 256 x 64
+   * - Latency
+     - 8 cycles from ``fft_*`` to ``cmp_*``, cancelled or not
+
+The sizing parameter is ``NUM_RB`` in ``rim_pkg``. It moves the macro count
+and a few hundred cells. The planned sizes are about 26,000 cells for a
+partition and 15,000 for the top's own logic, so 223,000 cells and 24 macros
+in all. The figures from synthesis are recorded in the run records, and this
+section is corrected from them.
+
+Signal model
+------------
+
+Subcarrier ``k`` of the band (``k = 0`` at the first subcarrier of the start
+RB) carries, for an aggressor channel ``h`` that is flat within an RB,
+
+``x[k] = h * (a[k] + j b[k]) / sqrt(2) * exp(-j 2 pi theta[k]) + noise``
+
+where ``a`` and ``b`` are +1 or -1 from the Gold sequence and ``theta`` is a
+phase in turns that grows by the slope (about the subcarrier spacing times the
+delay) per subcarrier. In the hardware the QPSK symbol is kept unnormalized as
+``q = a + j b``. The derotated beat ``z = x * exp(+j 2 pi theta) * conj(q)``
+is ``sqrt(2) h`` for a noise-free beat, so the RB sum of 12 beats is
+``12 sqrt(2) h``. The write-back scales that sum by 1/24 and stores
+``h / sqrt(2)``, which times ``q`` and the inverse rotation rebuilds ``x`` at
+unit gain.
+
+Partition
+---------
+
+Stream framing
+~~~~~~~~~~~~~~
+
+A partition takes one beat per cycle. ``s_tuser[0]`` marks the first beat of a
+symbol (start of symbol, SOS) and ``s_tuser[4:1]`` carries the symbol number
+within the slot on that beat. ``s_tlast`` marks the last beat (subcarrier
+3,275) of every antenna-symbol. Antenna-symbols follow each other in antenna
+order 0, 1, 2, and so on, and a symbol holds as many as the context's antenna
+count says.
+
+The framing logic keeps the subcarrier, RB, beat-in-RB and antenna counters of
+the registered beat at S0, and has three states:
+
+- Idle, between symbols and after reset. A beat with SOS starts a symbol. A beat
+  without SOS raises a framing event and enters resync.
+- In symbol. ``s_tlast`` on subcarrier 3,275 ends the antenna-symbol, and after
+  the last antenna the partition is idle again. ``s_tlast`` on any other
+  subcarrier, a subcarrier 3,275 without ``s_tlast``, or an SOS on a beat that
+  is not the first of a symbol raises a framing event. The SOS case starts a
+  new symbol at that beat, the others enter resync.
+- Resync. Beats pass uncancelled until the next SOS, which starts a symbol.
+
+A framing event drops the RB in progress (no write-back and no tracker update
+for it) and ends cancellation for the rest of that antenna-symbol. Its slope
+is not saved. Beats that are not cancelled pass through the same delay line.
+
+Symbol context
+~~~~~~~~~~~~~~
+
+Every field that framing, the sequence and the datapath use for a symbol
+comes from one snapshot, the symbol context, published by the top on the
+``ctx_*`` ports. A partition latches the whole snapshot when it accepts an SOS
+beat, if ``ctx_valid`` is high and ``ctx_symbol`` equals ``s_tuser[4:1]``, and
+uses only that copy until the symbol ends. Otherwise the symbol passes
+uncancelled and a context-miss event is raised. The antenna count is then
+still taken from the published context, so that framing keeps working.
+
+The antenna-symbol is cancelled when the latched ``ctx_enable`` is high. The
+top forms it from the partition's enable bit and the symbol mask.
+
+Pipeline
+~~~~~~~~
+
+A beat enters at S0 and leaves from the S7 output register. The work listed
+for a stage is the logic in front of that stage's register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - S0
+     - Bare input register with the framing counters of the beat.
+   * - S1
+     - Phase of the beat (zero at the first band beat, else the previous band
+       beat's phase plus the slope in effect), registered. Estimate read
+       address reaches the macro.
+   * - S2
+     - Sine table: cos and sin of the phase. The read word is registered as
+       "current".
+   * - S3, S4
+     - Rotator 1 turns the sample by +phase. Rotator 2 turns "current" by
+       -phase. Two-stage complex multipliers. The subtract enable is formed at
+       S3.
+   * - S5
+     - QPSK symbol applied on both paths. The correlator adds the derotated
+       beat into the RB sum.
+   * - S6
+     - Subtract and saturate to 16 bits. "held" takes "current" when an RB's
+       first beat enters S6.
+   * - S7
+     - Output register.
+
+The sample travels S0 to S5 unchanged. Every stage carries valid, last and
+user bits, so gaps in ``s_tvalid`` travel through as gaps on ``m_tvalid`` and
+the latency stays 8 cycles.
+
+Arithmetic
+~~~~~~~~~~
+
+All values are two's complement. ``round14(v)`` is ``(v + 2^13) >> 14`` with
+an arithmetic shift, ``sat16`` clips to -32,768 and 32,767, and ``>>>`` is an
+arithmetic shift right (rounding down).
+
+Phase and sine table
+  The phase is 24 bits in turns (2^24 = one turn) and wraps. The slope is the
+  same width, signed. The table index ``n`` is phase bits 23:14. The table
+  stores ``T[i] = floor(16384 sin(pi i / 512) + 0.5)`` for ``i`` = 0 to 256.
+  With quadrant ``u = n[9:8]`` and ``i = n[7:0]``:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - ``u``
+       - sin
+       - cos
+     * - 0
+       - ``T[i]``
+       - ``T[256-i]``
+     * - 1
+       - ``T[256-i]``
+       - ``-T[i]``
+     * - 2
+       - ``-T[i]``
+       - ``-T[256-i]``
+     * - 3
+       - ``-T[256-i]``
+       - ``T[i]``
+
+Rotator 1 and the QPSK symbol
+  ``yI = sat16(round14(xI c - xQ s))``, ``yQ = sat16(round14(xI s + xQ c))``.
+  With ``a = 1 - 2 c0`` and ``b = 1 - 2 c1`` from the sequence,
+  ``zI = a yI + b yQ`` and ``zQ = a yQ - b yI`` (17 bits, not saturated).
+
+Rotator 2 and the subtract
+  From the stored channel ``C``: ``wI = sat16(round14(CI c + CQ s))``,
+  ``wQ = sat16(round14(CQ c - CI s))``, then ``rI = a wI - b wQ`` and
+  ``rQ = a wQ + b wI``. With the subtract enabled,
+  ``oI = sat16(xI - rI)`` and ``oQ = sat16(xQ - rQ)``. Otherwise ``o = x``.
+  The clip condition is the subtract enable and a saturation on I or Q.
+
+Correlator
+  For each band RB of a cancelled antenna-symbol: the RB sum
+  ``S = sum of z`` over its 12 beats (21 bits each part), the magnitude sum
+  ``A = sum of amag(z)`` with ``amag(I, Q) = max(|I|, |Q|) + (min(|I|, |Q|) >> 1)``,
+  and the residual sum ``P = sum of (oI^2 + oQ^2)`` over the same beats' outputs
+  (35 bits, unsigned).
+
+Write-back
+  With ``m = min(count, MU)``:
+
+  - channel sample ``gI = sat16((85 SI + 1024) >>> 11)``, likewise Q. 85/2048 is
+    1/24 within 0.4%.
+  - residual sample ``g_res = min((85 P + 2^17) >> 18, 2^24 - 1)``, the mean of
+    ``|o|^2`` over the RB divided by 256. The division by 256 keeps a mean of
+    up to 2^31 inside the 24-bit field.
+  - ``CI' = CI + ((gI - CI) >>> m)``, likewise Q, and
+    ``R' = R + ((g_res - R) >>> m)``. These stay between the old value and the
+    sample, so they need no saturation.
+  - ``count' = min(count + 1, 255)``.
+
+  The first write after a flush (count 0) takes the sample whole, and later
+  ones settle to the programmed step 2^-MU.
+
+Estimate store
+~~~~~~~~~~~~~~
+
+Word layout: bits 15:0 channel I, 31:16 channel Q, 55:32 residual power
+(mean/256), 63:56 update count.
+
+Band-relative RB ``r`` (0 to ``NUM_RB`` - 1) of antenna ``n`` lives in macro
+``r / 32`` at address ``32 n + (r mod 32)``.
+
+- Read. At the first beat of a band RB of a cancelled antenna-symbol, the
+  address leaves S0 for the macro, which samples it at the next edge. The data
+  is registered as "current" one edge later, when the beat enters S2, and
+  serves rotator 2 and the tracker's tests for the whole RB.
+- "held". When the RB's first beat enters S6, "current" is copied into "held",
+  which stays aligned with the RB's beats at the subtract stage. Its count
+  bits sit there for the bypass of the next stepping.
+- Write. When the RB's last beat leaves S6, "held" starts the write-back. The
+  new word is written 12 cycles after the RB's last beat was at S0, carrying
+  its own antenna and address. A read wins a cycle that both want and the
+  write takes the next cycle. With back-to-back beats the two never meet.
+  The last write of an antenna-symbol is done 14 cycles after ``s_tlast``.
+- No write-back happens for an RB dropped by a framing event, for an
+  antenna-symbol that is not cancelled, or during acquisition (below).
+- Clear. After a core reset and on a flush, the store writes zeros to every
+  word of every macro at once (256 cycles) while ``s_tready`` is low.
+
+Flush
+~~~~~
+
+The context carries a 4-bit flush sequence number. A partition keeps the
+number of its last flush (0 after reset). When it is idle or in resync, sees
+``ctx_valid`` high and a different number, and accepts no beat in that cycle,
+it lowers ``s_tready``, waits 32 cycles for write-backs to drain, clears the
+store, loads every antenna's slope with the context's delay, sets every
+antenna into acquisition, records the number and raises ``s_tready`` again.
+
+A flush is therefore carried by every later context until a partition has
+done it, so a symbol without a stream or a context miss delays it but does
+not lose it. A partition that misses exactly 16 flushes in a row would skip
+one. The FFT engine must start a symbol at least 8 cycles after the context
+for it is published, so a flush that the context carries always runs before
+the symbol's first beat is accepted.
+
+Delay tracker
+~~~~~~~~~~~~~
+
+Each antenna has a saved slope. It is loaded as the working slope when the
+antenna-symbol's window opens (below), updated by the loop during the band,
+and saved again when the antenna-symbol ends normally.
+
+The tracker works in two modes, held per antenna.
+
+- Acquisition, after a flush or reset, until the end of the first cancelled
+  antenna-symbol of that antenna. The discriminator works on the RB sums
+  themselves. RB ``b`` qualifies when ``2 amag(S) > A``, that is, when its
+  beats add up coherently, which noise-only blocks do not. Nothing is written
+  back, so the store stays clear and no estimate carries the ramp that was
+  being removed.
+- Tracking, afterwards. The discriminator works on each RB sum multiplied by
+  its conjugated stored channel, so it measures how far the current beats
+  have turned against the stored estimates. RB ``b`` qualifies when its stored
+  count is at least 1 and ``CI^2 + CQ^2 > 128 R``, that is, when the rebuilt
+  interference power ``2 |C|^2`` exceeds the stored residual power.
+
+A slope change is not reloaded by APPLY. Only a flush or a core reset
+preloads it, together with a cleared store, so stored channels and slopes
+always come from one history.
+
+Loop arithmetic, for band RB ``r >= 1`` of a cancelled antenna-symbol with
+``TRACK_EN`` set, all from RB ``b`` and its predecessor:
+
+1. ``norm(I, Q)`` shifts both parts right (arithmetically) by the least
+   ``s >= 0`` that brings each into -512 to 511.
+2. ``E = norm(S)`` in acquisition. In tracking ``E = norm(S) * conj(norm(C))``
+   (``EI = SnI CnI + SnQ CnQ``, ``EQ = SnQ CnI - SnI CnQ``).
+3. ``F = norm(E)`` and ``P = F(b) * conj(F(b-1))``.
+4. ``p = norm(P)``. The error ``e`` is ``pQ`` when ``pI >= 0``, else 511 when
+   ``pQ >= 0`` and -512 when ``pQ < 0``.
+5. If RB ``b`` and RB ``b - 1`` both qualified, the slope in effect from the
+   first beat of RB ``b + 2`` is the slope of RB ``b + 1`` minus
+   ``(1024 e) >>> K``, with ``K`` the acquisition gain in acquisition and
+   the tracking gain in tracking. Otherwise it is unchanged. Slopes wrap at
+   24 bits.
+
+A gain of 1.0 against a small error needs about ``K = 1``. The defaults are
+``K = 2`` in acquisition and ``K = 5`` in tracking.
+
+The discriminator sees the slope error times 12 subcarriers, which wraps at
+half a turn, so the loop pulls in about +/-1.39 us of delay at 30 kHz. The
+detected delay is therefore programmed (DELAY register) and preloaded at a
+flush, and the loop removes the remainder.
+
+The loop's cycle budget, counted from the edge at which the last beat of RB
+``b`` enters S0, with beats back to back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - 1 to 5
+     - Last beat through S1 to S5, RB sum registered at edge 5
+   * - 6
+     - ``norm(S)``, acquisition test
+   * - 7
+     - Multiply by ``conj(norm(C))``, or a plain register in acquisition
+   * - 8
+     - ``norm(E)``
+   * - 9
+     - ``F(b) conj(F(b-1))``
+   * - 10
+     - ``norm(P)`` and the error
+   * - 11
+     - Gain shift and the new slope, registered as pending for RB ``b + 2``
+   * - 12
+     - Margin
+   * - 13
+     - First beat of RB ``b + 2`` enters S0 and takes the pending slope
+
+No stage can be added to this loop. The pending slope carries its target RB,
+so with input gaps it still takes effect at the first beat of RB ``b + 2``.
+
+Sequence generator
+~~~~~~~~~~~~~~~~~~
+
+The Gold sequence follows the usual length-31 pair: ``x1`` steps as
+``x1(n+31) = x1(n+3) + x1(n)`` and ``x2`` as
+``x2(n+31) = x2(n+3) + x2(n+2) + x2(n+1) + x2(n)`` (mod 2), and
+``c(n) = x1(n) + x2(n)``. A state holds ``x(n)`` in bit 0 up to ``x(n+30)``
+in bit 30. The context carries both states already stepped to the first bit
+of the band. At the first band beat of every antenna-symbol the generator
+loads them, and each band beat takes ``c0 = c(n)`` and ``c1 = c(n+1)`` and
+steps twice.
+
+Clock gating
+~~~~~~~~~~~~
+
+The correlator, the tracker and the store's write-back logic are clocked
+through ``rim_clkgate``. Their window opens one RB before the band (at the
+first beat of the antenna-symbol when the band starts at RB 0) and closes 40
+cycles after the last band beat left S0, which covers the last write-back and
+slope save at every unit's own stage. The enable also holds during reset,
+store clear and flush, and ``test_mode`` forces it.
+
+B0 hooks
+~~~~~~~~
+
+The next stepping adds a bypass for RBs whose stored count is below two, and a
+sticky saturation flag. A0 keeps for them the count bits in "held", aligned
+with the subtract enable at S6, the clip condition at S6, four spare inputs
+(tied low at the top) and four spare outputs (driven low) on every partition,
+and a reserved STATUS bit.
+
+Top
+---
+
+Register file and configuration crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rim_ahb_regs`` runs on ``hclk`` and is reset by ``hresetn`` directly, so a
+transfer in the first cycle after reset is served. Staging registers can be
+written at any time. APPLY (or FLUSH, which applies as well) copies them into
+a holding register and raises a request level into ``clk``.
+
+The holding register has no reset and its clock gate is opened only by an
+accepted APPLY, so a reset of either domain never changes it while the core
+may be loading it. ``rim_cfg_cdc`` runs a four-phase handshake whose idle
+state is both sides' reset value. The core loads its shadow copy at a symbol
+boundary while the synchronized request is high, and then raises the
+acknowledge. After its own reset the core honours a request only after it
+has seen the request low. When the core is in reset, the hclk side withdraws
+a pending request and sets APPLY_DROP. BUSY reads 1 until the handshake is
+idle again. The first load after a core reset also counts as a flush, so the
+programmed delay is preloaded with a cleared store.
+
+Status crossing
+~~~~~~~~~~~~~~~
+
+Each partition event sets a sticky bit in ``clk``. The bits reach ``hclk``
+through two-flop synchronizers as levels. A write of 1 clears through a
+four-phase handshake that carries the mask in a register held stable during
+it. An event that meets its own clear on one edge wins, and the bit stays set.
+
+Slot timer
+~~~~~~~~~~
+
+``rim_slot_timer`` counts cycles per symbol from the applied symbol lengths
+(SYMLEN0 for symbol 0 of a slot, SYMLEN for the others), 14 symbols a slot and
+20 slots a frame. It runs from reset and restarts at slot 0, symbol 0 on every
+``frame_strobe``. Each symbol's end is a symbol boundary.
+
+Seed generator and context
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At each boundary the shadow is loaded (when a request is pending) and
+``rim_seed_gen`` starts the context of the air symbol that begins there. It
+computes ``c_init = (2^17 (14 slot + symbol + 1)(2 NID + 1) + 2 NID) mod 2^31``
+and steps ``x1`` (starting at ``x1(0) = 1``) and ``x2`` (starting at
+``c_init``) by ``1600 + 24 start`` positions, eight per cycle, in at most 760
+cycles. At the next boundary it publishes the context on ``ctx_*``, registered,
+with ``ctx_valid`` high if the computation has finished. The context stays
+until the following boundary. Symbols shorter than 1,024 cycles may therefore
+publish an invalid context.
+
+The FFT engine delivers symbol ``n`` during air symbol ``n + 1``. It must begin
+at least 8 cycles after the boundary that ends air symbol ``n`` and finish
+before the next boundary.
+
+Beam-weight bus
+~~~~~~~~~~~~~~~
+
+The bus (512 data bits and valid) crosses our outline from west to east in
+exactly three register stages, ``u_bus_stage0`` to ``u_bus_stage2``. Data
+flops load only on valid, behind one clock gate per stage. The bus has no
+reset, so a core reset never interrupts it. Its valid output is known three
+cycles after ``bw_in_valid`` is.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period, func
+     - Period, shift
+     - Uncertainty setup, hold
+   * - ``clk`` (core)
+     - 1.0 ns
+     - 10 ns
+     - 30 ps, 8 ps
+   * - ``hclk`` (AHB-Lite fabric)
+     - 2.0 ns
+     - 10 ns
+     - 60 ps, 8 ps
+
+The clocks are asynchronous and every crossing sits in the top, so a partition
+has ``clk`` alone. Flops reset synchronously because the kit's scan flops have
+no asynchronous reset, and both clocks run during reset.
+
+- ``rst_n`` is asynchronous. Each partition and the top's clk domain
+  synchronize it (``rim_reset_sync``). A reset pulse lasts at least 8 cycles of
+  its clock.
+- ``hresetn`` follows the AHB convention, is timed as an AHB input and resets
+  the register file directly.
+- Every clock gate's enable includes its domain's reset and the store clear,
+  so gated flops see edges through reset.
+
+What a reset of one domain alone does:
+
+- Core reset. Partitions clear their stores (``fft_tready`` low meanwhile),
+  preload slopes of zero and enter acquisition. The shadow configuration
+  returns to its defaults (cancellation off), the slot timer restarts, sticky
+  events clear, and a pending APPLY is withdrawn with APPLY_DROP set. The
+  register file keeps its values. The bus keeps running.
+- Fabric reset. The register file returns to its defaults and a pending
+  request drops. An APPLY that the core had already seen may still load, and
+  the holding register guarantees that it loads whole. The core keeps its last
+  applied configuration and goes on cancelling.
+
+Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz and
+``scan_en`` and ``test_mode`` are 1. ``test_mode`` opens every clock gate and
+holds the synchronized resets off.
+
+Floorplan
+---------
+
+Partitions sit in two rows of four. Row 0 (north) holds ``u_part0`` to
+``u_part3`` from west to east in R0, and row 1 holds ``u_part4`` to
+``u_part7`` mirrored (MX), so every partition's control edge faces the
+horizontal spine between the rows. Channels between columns and between the
+rows are 12 um wide, and the die edges keep 4 um for port buffers.
+
+- In a partition, stream inputs are on the west edge (M4), outputs on the east
+  edge (M4), and control on the spine edge (M5). The macros stand in a row
+  along the outer edge with pin channels on their west sides, because all
+  their pins are on that side.
+- The central channel holds the register file, the crossings, the slot timer
+  and the seed generator at its north end by the AHB pins, and bus stage 1.
+  Channels 1 and 3 hold bus stages 0 and 2 and the stream repeaters.
+- Partitions route on M1 to M5. The top routes the bus and the streams on M6
+  and M7 over them. M8 and M9 carry power.
+
+The partition outline comes from the synthesized area at 53% utilization
+(cells with spares and taps, plus macros, over the core). The run records
+give the figures and the outline that results.
+
+Power
+-----
+
+- Partition: M1 rails, M4 and M5 straps. The M5 straps are the supply pins and
+  cross the macros' M4 rails.
+- Top: M6 and M7 straps onto the partitions' M5 pins, and an M8/M9 mesh fed
+  from the flip-chip bumps over the block, each rail's bumps 50 um apart.
+- Static IR drop is 2% per rail at SS, shared as 1.5% at the top and 0.5%
+  inside a partition, because the two levels' drops add. Each SRAM counts
+  3 mW.
+
+Timing budgets
+--------------
+
+At SS (0.63 V, 100 C) with 5% OCV, hold also at FF. Budgets count from the
+mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Level
+     - Budget
+   * - ``fft_*`` in, ``fft_tready`` out
+     - top
+     - 400 ps in, 450 ps out
+   * - ``cmp_*`` out
+     - top
+     - 450 ps
+   * - ``bw_in_*``, ``bw_out_*``
+     - top
+     - 550 ps each way
+   * - ``ahb_*``, ``hresetn``
+     - top
+     - 1.0 ns each way on ``hclk``
+   * - ``frame_strobe``
+     - top
+     - 450 ps
+   * - ``s_*`` in
+     - partition
+     - 0.70 ns, leaving the top about 300 ps for the 390 um to ``u_part3``
+   * - ``m_*`` out
+     - partition
+     - 0.72 ns
+   * - ``ctx_*`` in, ``sts_*`` out
+     - partition
+     - 0.5 ns
+
+SLVT cells are at most 28% of the cells at each level.
+
+Test and spare cells
+--------------------
+
+Every flop is a scan flop. Chains stay within one clock domain, four per
+partition, three on ``clk`` and one on ``hclk`` in the top, and each reaches
+its own top ports. ``test_mode`` keeps gated clocks running and holds the
+synchronized resets off.
+
+A spare group is two NAND2, two NOR2, two INV, one BUF, one AO22 in place of
+a 2:1 mux (the kit has none), one scan flop and a tie-high and tie-low pair.
+Inputs are tied and outputs float. Groups are placed after global placement,
+at least one per 20 x 20 um tile of placeable area and twice as dense over the
+delay tracker and the subtract stage. They are sized for 3% of the routed
+cell area, about 3.7% at insertion, because the clock tree and repair add area
+later. Each spare flop sits on a nearby leaf of ``clk`` or ``hclk`` and on a
+scan chain.

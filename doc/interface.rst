@@ -206,7 +206,9 @@ through APPLY, at the next symbol boundary.
      - WO, reads 0
      - 0
      - APPLY copies every staging register into the holding register and
-       requests a load. FLUSH does the same and also flushes every partition
+       requests a load. FLUSH does the same and also flushes every partition.
+       A load that changes the band start or SCRAMBLE, or the first load after
+       a core reset, flushes as well
    * - 0x008
      - STATUS
      - 0 BUSY

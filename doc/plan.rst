@@ -178,12 +178,13 @@ Phase and sine table
 Rotator 1 and the QPSK symbol
   ``yI = sat16(round14(xI c - xQ s))``, ``yQ = sat16(round14(xI s + xQ c))``.
   With ``a = 1 - 2 c0`` and ``b = 1 - 2 c1`` from the sequence,
-  ``zI = a yI + b yQ`` and ``zQ = a yQ - b yI`` (17 bits, not saturated).
+  ``zI = a yI + b yQ`` and ``zQ = a yQ - b yI`` (18 bits, not saturated,
+  because both parts at -32,768 give +65,536).
 
 Rotator 2 and the subtract
   From the stored channel ``C``: ``wI = sat16(round14(CI c + CQ s))``,
   ``wQ = sat16(round14(CQ c - CI s))``, then ``rI = a wI - b wQ`` and
-  ``rQ = a wQ + b wI``. With the subtract enabled,
+  ``rQ = a wQ + b wI`` (18 bits). With the subtract enabled,
   ``oI = sat16(xI - rI)`` and ``oQ = sat16(xQ - rQ)``. Otherwise ``o = x``.
   The clip condition is the subtract enable and a saturation on I or Q.
 
@@ -253,26 +254,38 @@ one. The FFT engine must start a symbol at least 8 cycles after the context
 for it is published, so a flush that the context carries always runs before
 the symbol's first beat is accepted.
 
+Stored estimates hold channels relative to one band start and one sequence,
+so the top makes every load that changes the band start or the scrambling
+identity a flush as well.
+
 Delay tracker
 ~~~~~~~~~~~~~
 
-Each antenna has a saved slope. It is loaded as the working slope when the
-antenna-symbol's window opens (below), updated by the loop during the band,
-and saved again when the antenna-symbol ends normally.
+Each antenna has a saved slope. It is loaded as the slope in effect when the
+antenna-symbol's window opens (below), and written back when the
+antenna-symbol ends normally, as the mode below says.
 
 The tracker works in two modes, held per antenna.
 
 - Acquisition, after a flush or reset, until the end of the first cancelled
   antenna-symbol of that antenna. The discriminator works on the RB sums
   themselves. RB ``b`` qualifies when ``2 amag(S) > A``, that is, when its
-  beats add up coherently, which noise-only blocks do not. Nothing is written
-  back, so the store stays clear and no estimate carries the ramp that was
-  being removed.
+  beats add up coherently, which noise-only blocks do not. Each update steers
+  the slope from RB ``b + 2`` on, so the ramp is pulled in within the band.
+  The saved slope is the mean of the slope in effect over the last 64 band
+  RBs, because the RB-to-RB phase also follows the channel's own delay spread
+  and the last RBs' slope alone would carry it. Nothing is written back, so
+  the store stays clear and no estimate carries the ramp that was being
+  removed.
 - Tracking, afterwards. The discriminator works on each RB sum multiplied by
   its conjugated stored channel, so it measures how far the current beats
   have turned against the stored estimates. RB ``b`` qualifies when its stored
   count is at least 1 and ``CI^2 + CQ^2 > 128 R``, that is, when the rebuilt
-  interference power ``2 |C|^2`` exceeds the stored residual power.
+  interference power ``2 |C|^2`` exceeds the stored residual power. The slope
+  in effect stays constant through the band, because a change in mid-band
+  would turn every later RB against its stored estimate. The errors of the
+  qualified pairs are summed, and the saved slope moves by their sum once the
+  antenna-symbol ends, so it follows slow drift with little jitter.
 
 A slope change is not reloaded by APPLY. Only a flush or a core reset
 preloads it, together with a cleared store, so stored channels and slopes
@@ -288,14 +301,23 @@ Loop arithmetic, for band RB ``r >= 1`` of a cancelled antenna-symbol with
 3. ``F = norm(E)`` and ``P = F(b) * conj(F(b-1))``.
 4. ``p = norm(P)``. The error ``e`` is ``pQ`` when ``pI >= 0``, else 511 when
    ``pQ >= 0`` and -512 when ``pQ < 0``.
-5. If RB ``b`` and RB ``b - 1`` both qualified, the slope in effect from the
-   first beat of RB ``b + 2`` is the slope of RB ``b + 1`` minus
-   ``(1024 e) >>> K``, with ``K`` the acquisition gain in acquisition and
-   the tracking gain in tracking. Otherwise it is unchanged. Slopes wrap at
-   24 bits.
+5. Acquisition. If RB ``b`` and RB ``b - 1`` both qualified, the slope in
+   effect from the first beat of RB ``b + 2`` is the slope of RB ``b + 1``
+   minus ``(1024 e) >>> KA``. Otherwise it is unchanged. Slopes wrap at 24
+   bits. At the end of the antenna-symbol, with ``s(r)`` the slope in effect
+   for band RB ``r`` and ``r0 = NUM_RB - 64``, the saved slope is
+   ``s(r0) + (D >>> 6)``, where ``D`` is the sum over ``r = r0`` to
+   ``NUM_RB - 1`` of ``s(r) - s(r0)``, each difference wrapped to a signed
+   24-bit value.
+6. Tracking. If RB ``b`` and RB ``b - 1`` both qualified, ``e`` is added to
+   the error sum ``E`` (signed, 18 bits). At the end of the antenna-symbol
+   the saved slope becomes the slope in effect minus
+   ``(1024 E) >>> (KT + 6)``.
 
-A gain of 1.0 against a small error needs about ``K = 1``. The defaults are
-``K = 2`` in acquisition and ``K = 5`` in tracking.
+A gain of 1.0 against a small error needs about ``KA = 1``. The defaults are
+``KA = 2`` in acquisition and ``KT = 5`` in tracking. In tracking, with about
+95 qualified pairs, ``KT = 5`` moves the saved slope by about a tenth of the
+measured drift per occasion.
 
 The discriminator sees the slope error times 12 subcarriers, which wraps at
 half a turn, so the loop pulls in about +/-1.39 us of delay at 30 kHz. The
@@ -324,6 +346,7 @@ The loop's cycle budget, counted from the edge at which the last beat of RB
      - ``norm(P)`` and the error
    * - 11
      - Gain shift and the new slope, registered as pending for RB ``b + 2``
+       (acquisition), or the error added to the sum (tracking)
    * - 12
      - Margin
    * - 13
@@ -383,7 +406,8 @@ acknowledge. After its own reset the core honours a request only after it
 has seen the request low. When the core is in reset, the hclk side withdraws
 a pending request and sets APPLY_DROP. BUSY reads 1 until the handshake is
 idle again. The first load after a core reset also counts as a flush, so the
-programmed delay is preloaded with a cleared store.
+programmed delay is preloaded with a cleared store. So does a load that
+changes the applied band start (after clamping) or scrambling identity.
 
 Status crossing
 ~~~~~~~~~~~~~~~

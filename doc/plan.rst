@@ -255,8 +255,8 @@ for it is published, so a flush that the context carries always runs before
 the symbol's first beat is accepted.
 
 Stored estimates hold channels relative to one band start and one sequence,
-so the top makes every load that changes the band start or the scrambling
-identity a flush as well.
+so the top makes every load that changes the BAND or SCRAMBLE register a
+flush as well.
 
 Delay tracker
 ~~~~~~~~~~~~~
@@ -309,10 +309,13 @@ Loop arithmetic, for band RB ``r >= 1`` of a cancelled antenna-symbol with
    ``s(r0) + (D >>> 6)``, where ``D`` is the sum over ``r = r0`` to
    ``NUM_RB - 1`` of ``s(r) - s(r0)``, each difference wrapped to a signed
    24-bit value.
-6. Tracking. If RB ``b`` and RB ``b - 1`` both qualified, ``e`` is added to
-   the error sum ``E`` (signed, 18 bits). At the end of the antenna-symbol
-   the saved slope becomes the slope in effect minus
-   ``(1024 E) >>> (KT + 6)``.
+6. Tracking. If RB ``b`` and RB ``b - 1`` both qualified, ``2 e + 1`` is
+   added to the error sum ``E`` (signed, 18 bits). At the end of the
+   antenna-symbol the saved slope becomes the slope in effect minus
+   ``(1024 E) >>> (KT + 7)``. The normalizing shifts round down, which biases
+   ``e`` by about half a step. Summing ``2 e + 1`` removes that bias, which
+   would otherwise move the slope by about 0.04 ns per occasion with no real
+   drift.
 
 A gain of 1.0 against a small error needs about ``KA = 1``. The defaults are
 ``KA = 2`` in acquisition and ``KT = 5`` in tracking. In tracking, with about
@@ -407,7 +410,7 @@ has seen the request low. When the core is in reset, the hclk side withdraws
 a pending request and sets APPLY_DROP. BUSY reads 1 until the handshake is
 idle again. The first load after a core reset also counts as a flush, so the
 programmed delay is preloaded with a cleared store. So does a load that
-changes the applied band start (after clamping) or scrambling identity.
+changes the BAND or SCRAMBLE register's value.
 
 Status crossing
 ~~~~~~~~~~~~~~~

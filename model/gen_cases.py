@@ -1,0 +1,315 @@
+#!/usr/bin/env python3
+"""Generator of the reference cases. Every file in tests/cases/ is written by this script."""
+
+import argparse
+import math
+import pathlib
+from dataclasses import dataclass, replace
+
+import numpy as np
+
+import rim_model as rim
+
+SUBCARRIER_SPACING = 30e3
+CASES_DIR = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+# AGGRESSOR SEQUENCE
+
+def gold_sequence(cinit, length):
+    x1 = [0] * (length + 31)
+    x2 = [0] * (length + 31)
+    x1[0] = 1
+    for n in range(31):
+        x2[n] = (cinit >> n) & 1
+    for n in range(length):
+        x1[n + 31] = x1[n + 3] ^ x1[n]
+        x2[n + 31] = x2[n + 3] ^ x2[n + 2] ^ x2[n + 1] ^ x2[n]
+    return [x1[n] ^ x2[n] for n in range(length)]
+
+
+def reference_symbols(slot, symbol, nid):
+    bits = gold_sequence(rim.c_init(slot, symbol, nid),
+                         rim.SEED_OFFSET + 2 * rim.SUBCARRIERS)
+    bits = np.array(bits[rim.SEED_OFFSET:], dtype=np.int64)
+    return (1 - 2 * bits[0::2]) + 1j * (1 - 2 * bits[1::2])
+
+
+# CHANNEL
+
+def multipath_channel(rng, antennas, spread):
+    taps = 3
+    delays = rng.uniform(0.0, spread, size=(antennas, taps))
+    gains = (rng.normal(size=(antennas, taps)) + 1j * rng.normal(size=(antennas, taps)))
+    gains *= np.exp(-np.arange(taps) / 1.5)
+    power = np.abs(gains) ** 2
+    delays -= (power * delays).sum(axis=1, keepdims=True) / power.sum(axis=1, keepdims=True)
+    centre = (np.arange(rim.RBS) * rim.RB_SIZE + 5.5) * SUBCARRIER_SPACING
+    response = np.einsum("at,atf->af", gains,
+                         np.exp(-2j * np.pi * delays[:, :, None] * centre[None, None, :]))
+    response /= np.sqrt(np.mean(np.abs(response) ** 2, axis=1, keepdims=True))
+    return response
+
+
+# CASE DESCRIPTION
+
+@dataclass
+class Case:
+    name: str
+    config: rim.Config
+    symbols: int
+    true_delay: float
+    amplitude: float = 4000.0
+    data_db: float = -25.0
+    noise_db: float = -45.0
+    spread: float = 150e-9
+    seed: int = 1
+    second: rim.Config = None
+    second_symbol: int = 0
+    second_flush: int = 0
+    pattern: str = "smooth"
+    drift: float = 0.0
+
+
+def delay_to_slope(delay):
+    return round(SUBCARRIER_SPACING * delay * (1 << 24)) % (1 << 24)
+
+
+def slope_to_ns(slope):
+    return rim.signed_slope(slope) / (1 << 24) / SUBCARRIER_SPACING * 1e9
+
+
+def second_config(case):
+    # The bench writes only these five registers for the second configuration
+    second = case.second
+    return replace(case.config, enable=second.enable, band=second.band, smooth=second.smooth,
+                   loop=second.loop, scramble=second.scramble)
+
+
+def config_words(case):
+    first = case.config
+    second = second_config(case) if case.second else first
+    return [first.enable, first.band, first.antennas, first.smooth, first.loop,
+            first.delay, first.scramble, first.symmask, first.symlen,
+            case.symbols, case.second_symbol if case.second else 0,
+            second.enable, second.band, second.smooth, second.loop,
+            second.scramble, case.second_flush if case.second else 0]
+
+
+def channel_pattern(case, rng, channel):
+    if case.pattern != "adjacent":
+        return channel
+    pattern = channel.copy()
+    odd = np.arange(rim.RBS) % 2 == 1
+    pattern[:, odd] *= 0.06
+    pattern[:, ::7] *= 2.2
+    pattern[:, 5::11] = 0.0
+    return pattern
+
+
+# STIMULUS
+
+def stimulus(case):
+    rng = np.random.default_rng(case.seed)
+    antennas = case.config.antennas + 1
+    channel = channel_pattern(case, rng, multipath_channel(rng, antennas, case.spread))
+    subcarrier = np.arange(rim.SUBCARRIERS)
+    data_level = case.amplitude * 10 ** (case.data_db / 20)
+    noise_level = case.amplitude * 10 ** (case.noise_db / 20)
+    constellation = np.array([-3, -1, 1, 3]) / np.sqrt(10)
+
+    symbols = []
+    for k in range(case.symbols):
+        config = second_config(case) if case.second and k >= case.second_symbol else case.config
+        sequence = reference_symbols(k // 14, k % 14, config.scramble & 0xFFFF)
+        true_slope = SUBCARRIER_SPACING * (case.true_delay + k * case.drift)
+        ramp = np.exp(-2j * np.pi * np.mod(true_slope * subcarrier, 1.0))
+        antenna_symbols = []
+        for antenna in range(antennas):
+            gain = np.repeat(channel[antenna], rim.RB_SIZE)
+            interference = case.amplitude * gain * sequence / np.sqrt(2) * ramp
+            data = data_level * (rng.choice(constellation, rim.SUBCARRIERS)
+                                 + 1j * rng.choice(constellation, rim.SUBCARRIERS))
+            noise = noise_level / np.sqrt(2) * (rng.normal(size=rim.SUBCARRIERS)
+                                                + 1j * rng.normal(size=rim.SUBCARRIERS))
+            total = interference + data + noise
+            quantised = np.round(total.real) + 1j * np.round(total.imag)
+            if np.max(np.abs(quantised.real)) > 32767 or np.max(np.abs(quantised.imag)) > 32767:
+                raise ValueError(f"{case.name}: stimulus clips")
+            antenna_symbols.append((quantised, interference))
+        symbols.append(antenna_symbols)
+    return symbols
+
+
+def to_words(samples):
+    i = samples.real.astype(np.int64) & 0xFFFF
+    q = samples.imag.astype(np.int64) & 0xFFFF
+    return list((q << 16) | i)
+
+
+def from_words(words):
+    words = np.array(words, dtype=np.int64)
+    i = ((words & 0xFFFF) ^ 0x8000) - 0x8000
+    q = (((words >> 16) & 0xFFFF) ^ 0x8000) - 0x8000
+    return i + 1j * q
+
+
+# MODEL RUN
+
+def lowest_enabled(enable):
+    for partition in range(8):
+        if (enable >> partition) & 1:
+            return partition
+    return 0
+
+
+def run_case(case, verbose=True):
+    stimulus_symbols = stimulus(case)
+    partition = rim.Partition()
+    inputs = []
+    outputs = []
+    occasions = []
+
+    top = rim.TopConfiguration()
+    top.load(case.config, flush=True)
+    for k, antenna_symbols in enumerate(stimulus_symbols):
+        if case.second is not None and k == case.second_symbol:
+            top.load(second_config(case), flush=bool(case.second_flush))
+        context = top.context(lowest_enabled(top.applied.enable), k // 14, k % 14)
+        words = []
+        for quantised, _ in antenna_symbols:
+            words += to_words(quantised)
+        records_before = len(partition.records)
+        result = rim.run_symbol(partition, context, k % 14, words)
+        inputs += words
+        outputs += result
+        records = partition.records[records_before:]
+        true_slope = delay_to_slope(case.true_delay + k * case.drift)
+
+        samples = from_words(result)
+        band = slice(rim.RB_SIZE * context.band_start,
+                     rim.RB_SIZE * (context.band_start + rim.NUM_RB))
+        for antenna, (quantised, interference) in enumerate(antenna_symbols):
+            offset = antenna * rim.SUBCARRIERS
+            out = samples[offset:offset + rim.SUBCARRIERS]
+            residual = out[band] - quantised[band] + interference[band]
+            depth = 10 * math.log10(np.sum(np.abs(residual) ** 2)
+                                    / np.sum(np.abs(interference[band]) ** 2))
+            record = next((r for r in records if r.antenna == antenna), None)
+            occasion = {"symbol": k, "antenna": antenna, "depth": depth,
+                        "cancelled": record is not None}
+            if record is not None:
+                occasion["mode"] = "acq" if record.acquisition else "trk"
+                occasion["slope_error"] = slope_to_ns((record.saved_slope - true_slope) & rim.PHASE_MASK)
+                occasion["qualified"] = sum(record.qualified)
+                occasion["error_sum"] = record.error_sum
+                occasion["count"] = rim.unpack_word(partition.stored_word(antenna, rim.NUM_RB // 2))[3]
+            occasions.append(occasion)
+            if verbose:
+                print(format_occasion(case.name, occasion))
+                if record is not None and record.acquisition:
+                    print(format_pull_in(case.name, record, true_slope))
+
+    return inputs, outputs, occasions, partition
+
+
+def format_occasion(name, occasion):
+    text = f"{name:9s} symbol {occasion['symbol']} antenna {occasion['antenna']}"
+    if not occasion["cancelled"]:
+        return text + f" uncancelled        depth {occasion['depth']:7.2f} dB"
+    return (text + f" {occasion['mode']} count {occasion['count']:3d}"
+            f" depth {occasion['depth']:7.2f} dB slope error {occasion['slope_error']:8.2f} ns"
+            f" qualified {occasion['qualified']:2d}/{rim.NUM_RB} error sum {occasion['error_sum']:5d}")
+
+
+def format_pull_in(name, record, true_slope):
+    points = [0, 2, 4, 8, 16, 32, 64, rim.NUM_RB - 1]
+    errors = " ".join(f"{slope_to_ns((record.rb_slopes[rb] - true_slope) & rim.PHASE_MASK):.0f}"
+                      for rb in points)
+    return (f"{name:9s}   slope error in ns at RB {' '.join(map(str, points))}: {errors},"
+            f" saved mean {slope_to_ns((record.saved_slope - true_slope) & rim.PHASE_MASK):.1f}")
+
+
+def summary(case, occasions):
+    last_symbol = case.symbols - 1
+    final = [o for o in occasions if o["symbol"] == last_symbol]
+    depth = max(o["depth"] for o in final)
+    slopes = [abs(o["slope_error"]) for o in final if o["cancelled"]]
+    slope = max(slopes) if slopes else float("nan")
+    return (f"SUMMARY {case.name}: last symbol worst depth {depth:.1f} dB,"
+            f" worst slope error {slope:.1f} ns")
+
+
+# CASES
+
+def base_config(**fields):
+    config = rim.Config(enable=0x01, band=40, antennas=0, smooth=3, loop=0x00010502,
+                        delay=0, scramble=0, symmask=0x3FFF, symlen=3600)
+    return replace(config, **fields)
+
+
+def cases():
+    return [
+        Case("converge", base_config(band=40, scramble=421, delay=delay_to_slope(3.0e-6)),
+             symbols=6, true_delay=3.1e-6, seed=11),
+        Case("band0", base_config(band=0, antennas=1, scramble=77, symlen=6900,
+                                  delay=delay_to_slope(1.0e-6)),
+             symbols=3, true_delay=1.05e-6, seed=21),
+        Case("bandmid", base_config(band=100, antennas=1, scramble=1001, symlen=6900,
+                                    delay=delay_to_slope(2.0e-6)),
+             symbols=3, true_delay=1.9e-6, seed=22),
+        Case("band177", base_config(band=177, antennas=1, scramble=65535, symlen=6900,
+                                    delay=delay_to_slope(0.5e-6)),
+             symbols=3, true_delay=0.6e-6, seed=23),
+        Case("adjacent", base_config(band=60, smooth=2, scramble=300, symmask=0x3FFB,
+                                     delay=delay_to_slope(1.5e-6)),
+             symbols=5, true_delay=1.5e-6, seed=31, pattern="adjacent"),
+        Case("pullin", base_config(band=90, scramble=512, delay=delay_to_slope(4.4e-6)),
+             symbols=6, true_delay=4.8e-6, seed=41),
+        Case("reconfig", base_config(band=40, scramble=421, delay=delay_to_slope(2.5e-6)),
+             symbols=6, true_delay=2.5e-6, seed=51,
+             second=base_config(band=230, scramble=903, smooth=2, loop=0x00010402),
+             second_symbol=3, second_flush=0),
+        Case("workload", base_config(enable=0xFF, band=88, antennas=7, scramble=123,
+                                     symlen=26600, delay=delay_to_slope(2.0e-6)),
+             symbols=3, true_delay=2.05e-6, seed=61),
+    ]
+
+
+def write_case(case, inputs, outputs, directory):
+    directory.mkdir(parents=True, exist_ok=True)
+    for suffix, words in (("cfg", config_words(case)), ("in", inputs), ("out", outputs)):
+        path = directory / f"{case.name}.{suffix}.hex"
+        path.write_text("".join(f"{int(word) & 0xFFFFFFFF:08x}\n" for word in words))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*", help="cases to write, all when empty")
+    parser.add_argument("--out", type=pathlib.Path, default=CASES_DIR)
+    parser.add_argument("--quiet", action="store_true")
+    trial = parser.add_argument_group("trial runs, which print figures and write no files")
+    trial.add_argument("--symbols", type=int)
+    trial.add_argument("--loop", type=lambda text: int(text, 0), help="LOOP word, e.g. 0x00010802")
+    trial.add_argument("--drift", type=float, help="delay drift in ns per symbol")
+    arguments = parser.parse_args()
+    overrides = {}
+    if arguments.symbols is not None:
+        overrides["symbols"] = arguments.symbols
+    if arguments.drift is not None:
+        overrides["drift"] = arguments.drift * 1e-9
+
+    for case in cases():
+        if arguments.names and case.name not in arguments.names:
+            continue
+        if arguments.loop is not None:
+            overrides["config"] = replace(case.config, loop=arguments.loop)
+        case = replace(case, **overrides)
+        inputs, outputs, occasions, _ = run_case(case, verbose=not arguments.quiet)
+        if not overrides:
+            write_case(case, inputs, outputs, arguments.out)
+        print(summary(case, occasions))
+
+
+if __name__ == "__main__":
+    main()

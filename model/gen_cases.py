@@ -243,7 +243,7 @@ def summary(case, occasions):
 # CASES
 
 def base_config(**fields):
-    config = rim.Config(enable=0x01, band=40, antennas=0, smooth=3, loop=0x00010502,
+    config = rim.Config(enable=0xFF, band=40, antennas=0, smooth=3, loop=0x00010502,
                         delay=0, scramble=0, symmask=0x3FFF, symlen=3600)
     return replace(config, **fields)
 

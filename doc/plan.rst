@@ -41,10 +41,14 @@ Numbers we design to
      - 8 cycles from ``fft_*`` to ``cmp_*``, cancelled or not
 
 The sizing parameter is ``NUM_RB`` in ``rim_pkg``. It moves the macro count
-and a few hundred cells. The planned sizes are about 26,000 cells for a
-partition and 15,000 for the top's own logic, so 223,000 cells and 24 macros
-in all. The figures from synthesis are recorded in the run records, and this
-section is corrected from them.
+and a few hundred cells of address and window logic, so it stays at 96. The
+requirements estimated 26,000 cells for a partition and 15,000 for the top's
+own logic. The first synthesis at ``NUM_RB`` = 96 gave about 45,000 cells for a
+partition (the tracker 15,500, the correlator 8,500, the two rotators 8,300
+and 8,000) and 6,400 for the top's own logic, of which the bus stages are
+1,539 flops. The planned size is corrected to 45,000 cells a partition and
+6,500 at the top, so 366,000 cells and 24 macros in all. The run records keep
+the figures and the runs that made them.
 
 Signal model
 ------------
@@ -223,7 +227,9 @@ Band-relative RB ``r`` (0 to ``NUM_RB`` - 1) of antenna ``n`` lives in macro
 - Read. At the first beat of a band RB of a cancelled antenna-symbol, the
   address leaves S0 for the macro, which samples it at the next edge. The data
   is registered as "current" one edge later, when the beat enters S2, and
-  serves rotator 2 and the tracker's tests for the whole RB.
+  serves rotator 2 for the whole RB. The tracker's tests read the same word
+  from "held", because "current" moves on to the next RB before the loop
+  reaches it.
 - "held". When the RB's first beat enters S6, "current" is copied into "held",
   which stays aligned with the RB's beats at the subtract stage. Its count
   bits sit there for the bypass of the next stepping.
@@ -338,13 +344,14 @@ The loop's cycle budget, counted from the edge at which the last beat of RB
    * - 1 to 5
      - Last beat through S1 to S5, RB sum registered at edge 5
    * - 6
-     - ``norm(S)``, acquisition test
+     - ``norm(S)``
    * - 7
      - Multiply by ``conj(norm(C))``, or a plain register in acquisition
    * - 8
      - ``norm(E)``
    * - 9
-     - ``F(b) conj(F(b-1))``
+     - ``F(b) conj(F(b-1))``, acquisition test (its magnitude sum is complete
+       at edge 8)
    * - 10
      - ``norm(P)`` and the error
    * - 11

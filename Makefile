@@ -1,0 +1,124 @@
+BLOCK   ?= rim_partition
+THREADS ?= 6
+RTL_DIR ?= rtl
+
+BUILD   := build/$(BLOCK)
+KIT     := build/kit
+PART    := build/rim_partition
+STAMP   := flow/stamp.sh
+OPENROAD = BLOCK=$(BLOCK) BUILD_DIR=$(BUILD) KIT_LIB_DIR=$(abspath $(KIT)/lib) \
+           openroad -threads $(THREADS) -no_init -no_splash -exit
+TOOLS   := yosys=$(shell yosys -V) openroad=$(shell openroad -version)
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+RTL_FILES := $(sort $(wildcard $(RTL_DIR)/rim_*.sv))
+SDC_FILES := $(wildcard constraints/$(BLOCK)/*.sdc)
+SETUP     := flow/kit.tcl flow/$(BLOCK)/setup.tcl
+STAGE_SETUP := $(SETUP) flow/lib.tcl $(SDC_FILES)
+ABSTRACT  := $(PART)/abstract/rim_partition.lef $(PART)/abstract/rim_partition_SS.lib \
+             $(PART)/abstract/rim_partition_TT.lib $(PART)/abstract/rim_partition_FF.lib
+VIEWS     := $(if $(filter rim_top,$(BLOCK)),$(ABSTRACT))
+
+.PHONY: all synth floorplan pdn gpl spares place abstract ci-flow early checks clean FORCE
+all: place
+
+synth:     $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn:       $(BUILD)/3_pdn.odb
+gpl:       $(BUILD)/4_gpl.odb
+spares:    $(BUILD)/5_spares.odb
+place:     $(BUILD)/6_dpl.odb
+abstract:  $(ABSTRACT)
+
+# KIT LIBRARIES
+# Unpacked copies of the kit's Liberty, so that Yosys, ABC and OpenROAD read the
+# same text.
+$(KIT)/lib/.unpacked:
+	mkdir -p $(KIT)/lib
+	for file in $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_[STF][STF]_nldm_2*.lib*; do \
+	    case $$file in \
+	        *.gz) gunzip -c $$file > $(KIT)/lib/$$(basename $$file .gz) ;; \
+	        *) cp $$file $(KIT)/lib/ ;; \
+	    esac; \
+	done
+	touch $@
+
+# SYNTHESIS
+$(BUILD)/1_synth.sig: FORCE
+	@$(STAMP) $@ $(RTL_FILES) flow/synth.tcl $(SETUP) "$(TOOLS)" rtl=$(RTL_DIR)
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.sig | $(KIT)/lib/.unpacked
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	BLOCK=$(BLOCK) RTL_DIR=$(RTL_DIR) OUT_DIR=$(BUILD) KIT_LIB_DIR=$(abspath $(KIT)/lib) \
+	    yosys -q -l $(BUILD)/logs/1_synth.log -c flow/synth.tcl
+	@grep -E "Number of cells|Chip area" $(BUILD)/reports/synth_stat.txt | tail -2
+
+# PHYSICAL STAGES
+# Each stage hashes its input database, its own scripts and the constraints.
+define stage
+$(BUILD)/$(1).sig: $(BUILD)/$(2) $(VIEWS) FORCE
+	@$(STAMP) $$@ $(BUILD)/$(2) $(VIEWS) flow/$(3).tcl $(wildcard flow/$(BLOCK)/$(3).tcl) $(STAGE_SETUP) "$(TOOLS)"
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).sig
+	$(OPENROAD) -log $(BUILD)/logs/$(1).log flow/$(3).tcl
+endef
+
+$(eval $(call stage,2_floorplan,1_synth.v,floorplan))
+$(eval $(call stage,3_pdn,2_floorplan.odb,pdn))
+$(eval $(call stage,4_gpl,3_pdn.odb,global_place))
+$(eval $(call stage,5_spares,4_gpl.odb,spares))
+$(eval $(call stage,6_dpl,5_spares.odb,detail_place))
+
+# PARTITION ABSTRACT
+# One session a corner, because with several loaded every view gets the slow
+# clock-to-output.
+$(PART)/abstract/rim_partition.sig: FORCE
+	@$(MAKE) --no-print-directory BLOCK=rim_partition place
+	@$(STAMP) $@ $(PART)/6_dpl.odb flow/abstract.tcl flow/kit.tcl flow/lib.tcl flow/rim_partition/setup.tcl \
+	    constraints/rim_partition/func.sdc "$(TOOLS)"
+
+$(PART)/abstract/rim_partition.lef: $(PART)/abstract/rim_partition.sig
+	BLOCK=rim_partition BUILD_DIR=$(PART) CORNER=SS KIT_LIB_DIR=$(abspath $(KIT)/lib) \
+	    openroad -threads $(THREADS) -no_init -no_splash -exit -log $(PART)/logs/abstract_SS.log flow/abstract.tcl
+
+$(PART)/abstract/rim_partition_SS.lib: $(PART)/abstract/rim_partition.lef
+$(PART)/abstract/rim_partition_TT.lib $(PART)/abstract/rim_partition_FF.lib: $(PART)/abstract/rim_partition.sig
+	BLOCK=rim_partition BUILD_DIR=$(PART) CORNER=$(lastword $(subst _, ,$(basename $(notdir $@)))) \
+	    KIT_LIB_DIR=$(abspath $(KIT)/lib) openroad -threads $(THREADS) -no_init -no_splash -exit \
+	    -log $(PART)/logs/abstract_$(lastword $(subst _, ,$(basename $(notdir $@)))).log flow/abstract.tcl
+
+# CI
+# Synthesis, floorplan and global placement of the partition. The floorplan and
+# placement stages stop on check_setup findings, constraints that match nothing,
+# illegal macros and unconnected supplies.
+ci-flow:
+	$(MAKE) BLOCK=rim_partition gpl
+
+# EARLY SIGN-OFF
+early:
+	$(MAKE) BLOCK=rim_partition place
+	signoff run -j $(THREADS) signoff/rim_partition.toml --early $(PART)/6_dpl.odb --out build/signoff/rim_partition.early
+	$(MAKE) BLOCK=rim_top place
+	signoff run -j $(THREADS) signoff/rim_top.toml --early build/rim_top/6_dpl.odb --out build/signoff/rim_top.early
+
+# OWN CHECKS
+# SLVT share, utilisation, spares and the floorplan and scan targets of each
+# level's placed database. Every script runs, and any failure fails the target.
+CHECKS := slvt_share utilisation spare_share check_floorplan
+
+checks:
+	@failed=0; \
+	for level in rim_partition rim_top; do \
+	    for check in $(CHECKS); do \
+	        LEVEL=$$level openroad -no_init -no_splash -exit scripts/$$check.tcl > build/$$level/reports/$$check.log 2>&1 \
+	            || failed=1; \
+	        tail -n 2 build/$$level/reports/$$check.log | sed "s/^/$$level $$check: /"; \
+	    done; \
+	done; \
+	exit $$failed
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,92 @@
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name hclk -period 10000 [get_ports hclk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -setup 60 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# TEST
+# Shift mode: scan_en selects the chains and test_mode opens every clock gate and
+# holds the synchronized resets off.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+
+# FFT streams
+set_input_delay {*}$core -max 3000 [get_ports {fft_tdata* fft_tvalid* fft_tlast* fft_tuser*}]
+set_input_delay {*}$core -min 0 [get_ports {fft_tdata* fft_tvalid* fft_tlast* fft_tuser*}]
+set_output_delay {*}$core -max 3000 [get_ports fft_tready*]
+set_output_delay {*}$core -min 0 [get_ports fft_tready*]
+
+# Compressor streams
+set_output_delay {*}$core -max 3000 [get_ports cmp_*]
+set_output_delay {*}$core -min 0 [get_ports cmp_*]
+
+# Beam-weight bus
+set_input_delay {*}$core -max 3000 [get_ports bw_in_*]
+set_input_delay {*}$core -min 0 [get_ports bw_in_*]
+set_output_delay {*}$core -max 3000 [get_ports bw_out_*]
+set_output_delay {*}$core -min 0 [get_ports bw_out_*]
+
+# Frame timing
+set_input_delay {*}$core -max 3000 [get_ports frame_strobe]
+set_input_delay {*}$core -min 0 [get_ports frame_strobe]
+
+# AHB-Lite, with hresetn timed as one of its inputs
+set_input_delay {*}$fabric -max 3000 [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready hresetn}]
+set_input_delay {*}$fabric -min 0 [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready hresetn}]
+set_output_delay {*}$fabric -max 3000 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+set_output_delay {*}$fabric -min 0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+
+# Scan ports: chain 35 is the top's hclk chain, the others run on clk
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 35} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 3000 [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max 3000 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$fabric -max 3000 [get_ports {scan_in[35]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[35]}]
+set_output_delay {*}$fabric -max 3000 [get_ports {scan_out[35]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[35]}]
+
+# RESET
+# rst_n is asynchronous and only reaches the reset synchronizers, so it is
+# bounded rather than timed against clk, and has no hold check.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# CROSSINGS
+# hclk to clk: the configuration holding register and the status clear mask are
+# held stable while the synchronized request qualifies them, and the request
+# levels enter two-flop synchronizers. A bound of 1.0 ns, one functional clk
+# period, keeps each word inside a single capture window, and the hold check does
+# not apply.
+set fabric_to_core [get_cells {u_cfg_cdc/hold_cfg* u_cfg_cdc/hold_flush* u_cfg_cdc/request* u_sts_cdc/clear_request* u_sts_cdc/clear_mask*}]
+set_max_delay 1000 -ignore_clock_latency -from $fabric_to_core -to [get_clocks clk]
+set_false_path -hold -from $fabric_to_core -to [get_clocks clk]
+
+# clk to hclk: the acknowledge, the synchronized core reset and the sticky event
+# levels and clear acknowledge all enter two-flop synchronizers in hclk.
+set core_to_fabric [get_cells {u_cfg_cdc/ack* u_reset_sync/stage* u_sts_cdc/sticky* u_sts_cdc/clear_stage*}]
+set_max_delay 1000 -ignore_clock_latency -from $core_to_fabric -to [get_clocks hclk]
+set_false_path -hold -from $core_to_fabric -to [get_clocks hclk]

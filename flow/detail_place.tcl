@@ -1,0 +1,27 @@
+source [file join [file dirname [info script]] lib.tcl]
+
+open_stage 5_spares
+set_dont_use $dont_use_cells
+
+# LEGALISATION
+detailed_placement
+optimize_mirroring
+
+# SETUP REPAIR
+# Clocks stay ideal until the tree is built, so the port budgets count from the
+# clock edge.
+estimate_parasitics -placement
+repair_timing -setup -verbose
+detailed_placement
+global_connect
+
+# CHECKS
+check_placement -verbose
+check_constraints $build_dir/reports/6_dpl.check_setup.rpt
+check_macros $macro_orientations
+check_supplies 1
+report_design_area
+report_timing_summary 6_dpl
+report_worst_slack -max -digits 1
+report_tns -digits 1
+save_stage 6_dpl

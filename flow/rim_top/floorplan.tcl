@@ -1,0 +1,103 @@
+# OUTLINE
+# Two rows of four partitions with plain channels between them and a margin at
+# the die edge. The die follows from the partition's abstract.
+set dbu [$db_block getDbUnitsPerMicron]
+set partition [[ord::get_db] findMaster rim_partition]
+set partition_width [expr {double([$partition getWidth]) / $dbu}]
+set partition_height [expr {double([$partition getHeight]) / $dbu}]
+set die_width [expr {ceil((4 * $partition_width + 3 * $partition_channel + 2 * $die_margin) / 0.054) * 0.054}]
+set die_height [expr {ceil((2 * $partition_height + $partition_channel + 2 * $die_margin) / 0.27) * 0.27}]
+set core_margin 0.54
+puts [format "partition %.2f x %.2f um, die %.2f x %.2f um, aspect %.2f" \
+    $partition_width $partition_height $die_width $die_height [expr {$die_width / $die_height}]]
+
+initialize_floorplan -site $site_name \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $kit_dir/openRoad/make_tracks.tcl
+
+# PARTITIONS
+# Row 0 (north) holds u_part0 to u_part3 west to east in R0, row 1 holds u_part4
+# to u_part7 mirrored, so every control edge faces the spine between the rows.
+foreach inst [block_macros] {
+    if {![regexp {^u_part(\d)$} [$inst getName] -> index]} {
+        error "unplanned macro [$inst getName]"
+    }
+    set column [expr {$index % 4}]
+    set x [expr {$die_margin + $column * ($partition_width + $partition_channel)}]
+    if {$index < 4} {
+        set y [expr {$die_margin + $partition_height + $partition_channel}]
+        set orientation R0
+    } else {
+        set y $die_margin
+        set orientation MX
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    $inst setPlacementStatus FIRM
+}
+
+# PINS
+# West: each FFT stream beside its partition row and the beam-weight bus input.
+# East: the compressor streams and the bus output. North: AHB-Lite and timing at
+# the central channel, clocks at the centre, test ports outside them.
+proc port_names {patterns} {
+    set names {}
+    foreach term [[ord::get_db_block] getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$term getName]]} {
+                lappend names [$term getName]
+                break
+            }
+        }
+    }
+    return [lsort -dictionary $names]
+}
+
+proc stream_ports {prefix streams} {
+    set names {}
+    foreach p $streams {
+        for {set bit [expr {32 * $p}]} {$bit < 32 * $p + 32} {incr bit} { lappend names ${prefix}_tdata\[$bit\] }
+        lappend names ${prefix}_tvalid\[$p\] ${prefix}_tlast\[$p\]
+        for {set bit [expr {5 * $p}]} {$bit < 5 * $p + 5} {incr bit} { lappend names ${prefix}_tuser\[$bit\] }
+        if {$prefix eq "fft"} { lappend names fft_tready\[$p\] }
+    }
+    return $names
+}
+
+proc bus_ports {prefix from to} {
+    set names {}
+    for {set bit $from} {$bit < $to} {incr bit} { lappend names ${prefix}_data\[$bit\] }
+    return $names
+}
+
+proc place_pin_row {names layer edge from to} {
+    set die [[ord::get_db_block] getDieArea]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set step [expr {($to - $from) / double([llength $names] + 1)}]
+    set position [expr {$from + $step}]
+    foreach name $names {
+        switch $edge {
+            west  { set location [list [expr {[$die xMin] / double($dbu)}] $position]; set size {0.2 0.024} }
+            east  { set location [list [expr {[$die xMax] / double($dbu)}] $position]; set size {0.2 0.024} }
+            north { set location [list $position [expr {[$die yMax] / double($dbu)}]]; set size {0.024 0.2} }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+        set position [expr {$position + $step}]
+    }
+}
+
+set middle [expr {$die_height / 2.0}]
+place_pin_row [concat [stream_ports fft {7 6 5 4}] [bus_ports bw_in 0 256]] M4 west 1.0 [expr {$middle - 0.5}]
+place_pin_row [concat [bus_ports bw_in 256 512] bw_in_valid [stream_ports fft {3 2 1 0}]] M4 west [expr {$middle + 0.5}] [expr {$die_height - 1.0}]
+place_pin_row [concat [stream_ports cmp {7 6 5 4}] [bus_ports bw_out 0 256]] M4 east 1.0 [expr {$middle - 0.5}]
+place_pin_row [concat [bus_ports bw_out 256 512] bw_out_valid [stream_ports cmp {3 2 1 0}]] M4 east [expr {$middle + 0.5}] [expr {$die_height - 1.0}]
+
+set centre [expr {$die_width / 2.0}]
+set fabric [concat [port_names {ahb_h*}] hresetn hclk]
+set core [list clk rst_n frame_strobe]
+set test_west [concat scan_en [lrange [port_names {scan_in*}] 0 17] [lrange [port_names {scan_out*}] 0 17]]
+set test_east [concat test_mode [lrange [port_names {scan_in*}] 18 end] [lrange [port_names {scan_out*}] 18 end]]
+place_pin_row $fabric M5 north [expr {$centre - 40.0}] [expr {$centre - 0.5}]
+place_pin_row $core M5 north [expr {$centre - 0.5}] [expr {$centre + 3.0}]
+place_pin_row $test_west M5 north 2.0 [expr {$centre - 60.0}]
+place_pin_row $test_east M5 north [expr {$centre + 60.0}] [expr {$die_width - 2.0}]

@@ -1,0 +1,36 @@
+set design rim_top
+
+# SYNTHESIS
+set vt_list {LVT SLVT}                     ;# the first gives flops, ties and clock buffers
+set extra_vts {RVT}                        ;# the clock gate the RTL instantiates
+set clock_period_ps 1000
+set black_boxes {rim_partition}
+set kit_macros {}
+set referenced_macros {fakeram_256x64}     ;# inside the partition's RTL, read but not built here
+
+# Partition abstract, written from the placed partition
+set abstract_dir [file normalize [file join [file dirname [info script]] ../../build/rim_partition/abstract]]
+set hard_macros [list rim_partition [dict create \
+    lef $abstract_dir/rim_partition.lef \
+    SS $abstract_dir/rim_partition_SS.lib \
+    TT $abstract_dir/rim_partition_TT.lib \
+    FF $abstract_dir/rim_partition_FF.lib]]
+
+# FLOORPLAN
+set partition_channel 12.0                 ;# between columns and between the rows
+set die_margin 4.0                         ;# port buffers
+set macro_orientations {R0 MX}
+set macro_halo 1.0
+set route_layers {M1 M7}
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+
+# CONSTRAINTS
+set unstitched_ports {scan_out*}           ;# constant until the chains are stitched
+
+# PLACEMENT
+set place_density 0.55
+set spare_share 0.037
+set spare_tile 20.0
+set spare_dense_modules {}
+set spare_clocks {clk hclk}

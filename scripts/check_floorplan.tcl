@@ -1,0 +1,169 @@
+set level $::env(LEVEL)
+set database [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/$level/6_dpl.odb"}]
+read_db $database
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set faults [dict create]
+
+proc fault {kind text} {
+    global faults
+    dict lappend faults $kind $text
+}
+
+proc um {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+# TARGETS
+# Pin sides and layers by port pattern, first match wins, and the orientation of
+# each macro by instance pattern.
+if {$level eq "rim_partition"} {
+    set pin_rules {
+        s_t*         west  M4
+        m_t*         east  M4
+        *            south M5
+    }
+    set macro_rules {
+        *            fakeram_256x64 R0 north
+    }
+    set utilisation_window {50.0 56.0}
+    set keep_out 2.0
+} else {
+    set pin_rules {
+        fft_*        west  M4
+        bw_in_*      west  M4
+        cmp_*        east  M4
+        bw_out_*     east  M4
+        *            north M5
+    }
+    set macro_rules {
+        u_part[0-3]  rim_partition R0 north
+        u_part[4-7]  rim_partition MX south
+    }
+    set utilisation_window {}
+    set keep_out 0.0
+}
+
+# ROUTING LAYERS
+# The flow's layer settings against the specification's top layer.
+set limits [open signoff/$level.limits.toml r]
+set limit_text [read $limits]
+close $limits
+if {![regexp {top_layer\s*=\s*"(M\d)"} $limit_text -> top_layer]} {
+    fault layers "no routing top_layer in signoff/$level.limits.toml"
+    set top_layer M1
+}
+set design {}
+set hard_macros {}
+set extra_vts {}
+source flow/kit.tcl
+source flow/$level/setup.tcl
+foreach layers [list $route_layers $signal_layers $clock_layers] {
+    if {[string range [lindex $layers end] 1 end] > [string range $top_layer 1 end]} {
+        fault layers "flow routes up to [lindex $layers end], above $top_layer"
+    }
+}
+
+# PINS
+foreach term [$block getBTerms] {
+    set name [$term getName]
+    if {[$term getSigType] in {POWER GROUND}} continue
+    foreach {pattern side layer} $pin_rules {
+        if {[string match $pattern $name]} break
+    }
+    set pins [$term getBPins]
+    if {![llength $pins]} {
+        fault pins "$name has no pin"
+        continue
+    }
+    foreach box [[lindex $pins 0] getBoxes] {
+        set found_layer [[$box getTechLayer] getName]
+        set found_side [expr {
+            [$box xMin] == [$die xMin] ? "west" :
+            [$box xMax] == [$die xMax] ? "east" :
+            [$box yMin] == [$die yMin] ? "south" :
+            [$box yMax] == [$die yMax] ? "north" : "inside"}]
+        if {$found_side ne $side || $found_layer ne $layer} {
+            fault pins "$name on $found_side $found_layer, planned $side $layer"
+        }
+    }
+}
+
+# MACROS
+set macro_area 0.0
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set macro_area [expr {$macro_area + [um [$box getDX]] * [um [$box getDY]]}]
+    lappend macro_boxes $box
+    set matched 0
+    foreach {pattern cell orientation edge} $macro_rules {
+        if {![string match $pattern $name]} continue
+        set matched 1
+        if {[$master getName] ne $cell} {
+            fault macros "$name is a [$master getName], planned $cell"
+        }
+        if {[$inst getOrient] ne $orientation} {
+            fault macros "$name in [$inst getOrient], planned $orientation"
+        }
+        set gap [expr {$edge eq "north" ? [$core yMax] - [$box yMax] : [$box yMin] - [$core yMin]}]
+        if {[um $gap] > 5.0} {
+            fault macros [format "%s stands %.1f um off the %s edge" $name [um $gap] $edge]
+        }
+        break
+    }
+    if {!$matched} {
+        fault macros "$name is no planned macro"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        fault macros "$name is [$inst getPlacementStatus]"
+    }
+}
+
+# KEEP-OUTS, SCAN AND UTILISATION
+set margin [expr {round($keep_out * $dbu) - 1}]
+set cell_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set box [$inst getBBox]
+    set cell_area [expr {$cell_area + [um [$box getDX]] * [um [$box getDY]]}]
+    foreach macro $macro_boxes {
+        if {[$box xMax] > [$macro xMin] - $margin && [$box xMin] < [$macro xMax] + $margin &&
+            [$box yMax] > [$macro yMin] - $margin && [$box yMin] < [$macro yMax] + $margin} {
+            fault keep-outs "[$inst getName] inside a macro keep-out"
+        }
+    }
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        incr flops
+        if {![string match SDF* [$master getName]]} {
+            fault scan "[$inst getName] is a [$master getName], no scan flop"
+        }
+    }
+}
+set utilisation [expr {100.0 * ($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
+lassign $utilisation_window low high
+if {[llength $utilisation_window] && ($utilisation < $low || $utilisation > $high)} {
+    fault utilisation [format "utilisation %.1f%% outside %.0f%% to %.0f%%" $utilisation $low $high]
+}
+
+set total 0
+dict for {kind texts} $faults {
+    incr total [llength $texts]
+}
+puts [format "%s: %d ports, %d macros, %d flops, utilisation %.1f%%, %d faults" $level \
+    [llength [$block getBTerms]] [llength $macro_boxes] $flops $utilisation $total]
+if {$total} {
+    dict for {kind texts} $faults {
+        puts "FAIL: $kind, [llength $texts]: [join [lrange $texts 0 2] {; }]"
+    }
+    exit 1
+}
+puts PASS

@@ -1,0 +1,57 @@
+include = "signoff/rim_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/rim_top/1_synth.v"
+odb = "build/rim_top/6_dpl.odb"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rim_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rim_top/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "rim_partition"
+lef = "build/rim_partition/abstract/rim_partition.lef"
+lib = { slow = "build/rim_partition/abstract/rim_partition_SS.lib", typical = "build/rim_partition/abstract/rim_partition_TT.lib", fast = "build/rim_partition/abstract/rim_partition_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the mapped flops after synthesis, and the chains are stitched in layout"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_part*.rst_n"]
+modes = ["func"]
+reason = "each partition synchronizes rst_n with its own rim_reset_sync, which its own level signs off"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset, synchronized by rim_reset_sync in the top and in every partition"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.request", "u_cfg_cdc.ack", "u_sts_cdc.clear_request", "u_sts_cdc.clear_stage", "u_sts_cdc.sticky", "u_reset_sync.stage"]
+reason = "configuration request and acknowledge, status clear handshake, sticky event levels and the synchronized core reset, each into a two-flop rim_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.hold_cfg", "u_cfg_cdc.hold_flush", "u_sts_cdc.clear_mask"]
+reason = "the configuration holding register and the status clear mask are held stable while the synchronized request gates their capture"
+
+[[crossing]]
+scheme = "static"
+from = ["u_part*.scan_out"]
+to = ["scan_out"]
+reason = "the partitions drive their scan outputs low until the chains are stitched"

@@ -20,7 +20,7 @@ ABSTRACT  := $(PART)/abstract/rim_partition.lef $(PART)/abstract/rim_partition_S
              $(PART)/abstract/rim_partition_TT.lib $(PART)/abstract/rim_partition_FF.lib
 VIEWS     := $(if $(filter rim_top,$(BLOCK)),$(ABSTRACT))
 
-.PHONY: all synth floorplan pdn gpl spares place abstract ci-flow early checks clean FORCE
+.PHONY: all synth floorplan pdn gpl spares place abstract ci ci-mutants ci-layout ci-flow early checks clean FORCE
 all: place
 
 synth:     $(BUILD)/1_synth.v
@@ -89,6 +89,23 @@ $(PART)/abstract/rim_partition_TT.lib $(PART)/abstract/rim_partition_FF.lib: $(P
 	    -log $(PART)/logs/abstract_$(lastword $(subst _, ,$(basename $(notdir $@)))).log flow/abstract.tcl
 
 # CI
+# The model's tests, the bench on RTL, then mutants beside the layout of both
+# levels through detailed placement with the own checks and early sign-off.
+ci:
+	cd model && python3 -m pytest -q -p no:cacheprovider test_model.py
+	signoff run -j 4 signoff/rim_top.toml --only lock,design,bench --out build/signoff/ci.bench
+	$(MAKE) --no-print-directory -j 2 ci-mutants ci-layout
+
+ci-mutants:
+	signoff run -j 6 signoff/rim_top.toml --only mutants --out build/signoff/ci.mutants
+
+ci-layout:
+	$(MAKE) --no-print-directory THREADS=6 BLOCK=rim_partition place
+	$(MAKE) --no-print-directory THREADS=6 BLOCK=rim_top place
+	$(MAKE) --no-print-directory THREADS=6 checks
+	$(MAKE) --no-print-directory THREADS=6 early
+	tb/four_state.sh
+
 # Synthesis, floorplan and global placement of the partition. The floorplan and
 # placement stages stop on check_setup findings, constraints that match nothing,
 # illegal macros and unconnected supplies.

@@ -1,7 +1,4 @@
 #!/bin/sh
-# Usage: tb/four_state.sh [netlist.v]
-# A netlist given as the argument is simulated instead of the one converted from rtl/, which is how a
-# deliberately broken copy is shown to fail.
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -31,6 +28,7 @@ endmodule
 EOF
 
 # CONVERSION
+# A netlist given as the argument is simulated instead, which is how a deliberately broken copy is shown to fail.
 if [ $# -ge 1 ]; then
   netlist=$1
 else

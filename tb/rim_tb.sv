@@ -913,13 +913,19 @@ module rim_tb;
                    c.name, c.symbols, c.total, cmp_total));
   endtask
 
-  task automatic run_case(string name, int gap_mask = 0, int offset = -1, bit depth = 1'b0);
+  // Every enabled partition gives the case's output, so enable overrides the case's ENABLE (and ENABLE2 when
+  // they agree) to compare more partitions with the model and keep the others as pass-through.
+  task automatic run_case(string name, int gap_mask = 0, int offset = -1, bit depth = 1'b0, int enable = -1);
     case_t  c;
     bit     ok;
     longint t0;
     int     errors_before = errors;
     load_case(name, c, ok);
     if (!ok) return;
+    if (enable >= 0) begin
+      if (c.k2 == 0 || c.enable2 == c.enable) c.enable2 = enable;
+      c.enable = enable;
+    end
     sections++;
     case_write(c, CTRL_APPLY | CTRL_FLUSH);
     case_start(c, t0);
@@ -970,20 +976,20 @@ module rim_tb;
 
   task automatic run_converge();
     watchdog_ns = 200000.0;
-    run_case("converge", 0, -1, 1'b1);
-    run_case("adjacent", 0, -1, 1'b1);
+    run_case("converge", 0, -1, 1'b1, 8'hFF);
+    run_case("adjacent", 0, -1, 1'b1, 8'hFE);
   endtask
 
   task automatic run_band_edges();
     watchdog_ns = 200000.0;
-    run_case("band0");
-    run_case("bandmid");
-    run_case("band177");
+    run_case("band0", 0, -1, 1'b0, 8'h0F);
+    run_case("bandmid", 0, -1, 1'b0, 8'hF0);
+    run_case("band177", 0, -1, 1'b0, 8'h3C);
   endtask
 
   task automatic run_pullin();
     watchdog_ns = 100000.0;
-    run_case("pullin", 0, -1, 1'b1);
+    run_case("pullin", 0, -1, 1'b1, 8'hFF);
   endtask
 
   task automatic run_reconfig();
@@ -993,9 +999,9 @@ module rim_tb;
     load_case("reconfig", c, ok);
     if (!ok) return;
     // early in the air symbol, inside the stream of the symbol before, and at the latest allowed offset
-    run_case("reconfig", 0, 20, 1'b0);
-    run_case("reconfig", 0, c.symlen / 2 + 37, 1'b0);
-    run_case("reconfig", 0, c.symlen - 64 - 80, 1'b1);
+    run_case("reconfig", 0, 20, 1'b0, 8'h0F);
+    run_case("reconfig", 0, c.symlen / 2 + 37, 1'b0, 8'hF0);
+    run_case("reconfig", 0, c.symlen - 64 - 80, 1'b1, 8'hFF);
   endtask
 
   // Own stimulus for protocol runs: random samples, one antenna-symbol a symbol.
@@ -1057,6 +1063,18 @@ module rim_tb;
                      run_name, what, v[15:8], v[23:16], ctx_miss, frame_err));
   endtask
 
+  // The cleared bits read 0 in the cycle after the write, and still 0 once the clear has completed in clk.
+  task automatic clear_events(logic [31:0] mask, string what);
+    int id;
+    ahb_push(ahb_op(K_WRITE, REG_STATUS, mask, R_OKAY), id);
+    ahb_push(ahb_op(K_READ, REG_STATUS, '0, R_OKAY, 3'd2, 1'b1), id);
+    ahb_wait(id);
+    if ((ahb_rdata[id] & mask) !== 32'h0)
+      fail($sformatf("run %s %s: STATUS %08h in the cycle after the clear of %08h", run_name, what, ahb_rdata[id], mask));
+    wait_cycles(80);
+    reg_expect(REG_STATUS, 32'h0, mask, {what, " once the clear has completed"});
+  endtask
+
   task automatic run_framing();
     case_t  c;
     longint t0;
@@ -1065,10 +1083,10 @@ module rim_tb;
     watchdog_ns = 300000.0;
 
     // Gaps on half the streams leave every output value as the model has it.
-    run_case("converge", 8'h55);
+    run_case("converge", 8'h55, -1, 1'b0, 8'hFF);
     expect_events(8'h00, 8'h00, "events after the case with gaps");
 
-    // One fault a stream, the flush leaves stores clear and every output equals its input.
+    // One framing fault on each stream. The flush leaves the stores clear, so every output equals its input.
     sections++;
     c = own_case(8'hFF, 7000);
     case_write(c, CTRL_APPLY | CTRL_FLUSH);
@@ -1118,7 +1136,7 @@ module rim_tb;
 
     wait_drain(4 * longint'(c.symlen));
     expect_events(8'h50, 8'h2E, "events of the faults");
-    reg_write(REG_STATUS, 32'h002E_5000);
+    clear_events(32'h002E_5000, "events of the faults");
     expect_events(8'h00, 8'h00, "events after their clear");
 
     // A flush reaches every partition, also one that misses the context or has no stream, and waits for a
@@ -1150,7 +1168,7 @@ module rim_tb;
       note($sformatf("flush of stream 0 began %0d cycles after the publishing boundary, stream 5 %0d",
                      flush_start[0] - publish_at, flush_start[5] - publish_at));
       expect_events(8'h10, 8'h00, "events around the flush");
-      reg_write(REG_STATUS, 32'h00FF_FF00);
+      clear_events(32'h00FF_FF00, "events around the flush");
     end
 
     // CONTEXT NUMBERING OVER A SLOT
@@ -1179,7 +1197,7 @@ module rim_tb;
         beat_q[0].push_back(own_beat(number, 1'b0, 1'b1));
         wait_cycle(mid + 20);
         expect_events(wrong ? 8'h01 : 8'h00, 8'h01, $sformatf("probe with symbol number %0d in air symbol %0d", number, n));
-        reg_write(REG_STATUS, 32'h00FF_FF00);
+        clear_events(32'h00FF_FF00, "probe events");
       end
     end
   endtask
@@ -1194,6 +1212,7 @@ module rim_tb;
     bus_mode = 2;
     load_case("converge", c, ok);
     if (!ok) return;
+    c.enable = 8'hFF;
 
     // Mid-traffic reset with a trained store
     sections++;
@@ -1221,8 +1240,7 @@ module rim_tb;
     wait_drain(longint'(c.symbols) * c.symlen);
     wait_status(ST_CORE_RESET, 1'b0, 4, "CORE_RESET after the reset");
     expect_events(8'hFF, 8'hFF, "events after the mid-traffic reset");
-    reg_write(REG_STATUS, 32'h00FF_FF08);
-    expect_events(8'h00, 8'h00, "events after their clear");
+    clear_events(32'h00FF_FF08, "events after the mid-traffic reset");
 
     // APPLY pending across a core reset is dropped and never loads
     sections++;
@@ -1278,7 +1296,8 @@ module rim_tb;
     end
     wait_drain(2 * longint'(c.symlen));
     passthrough_after = NEVER;
-    reg_write(REG_STATUS, 32'h00FF_FF08);
+    expect_events(8'hFF, 8'hFF, "events after the reset between symbols");
+    clear_events(32'h00FF_FF08, "events after the reset between symbols");
 
     // and the case again from an APPLY alone
     sections++;
@@ -1299,8 +1318,7 @@ module rim_tb;
     bus_mode = 2;
     load_case("converge", c, ok);
     if (!ok) return;
-    // Two partitions cancel, and both must give the case's output.
-    c.enable = 8'h03;
+    c.enable = 8'hFF;
     sections++;
     case_write(c, CTRL_APPLY | CTRL_FLUSH);
     case_start(c, t0);
@@ -1336,7 +1354,7 @@ module rim_tb;
       int     k = c.symbols - 2;
       longint boundary = t0 + longint'(k) * c.symlen;
       wait_cycle(boundary - 600);
-      reg_write(REG_ENABLE, 32'h01);
+      reg_write(REG_ENABLE, 32'hFD);
       reg_write(REG_BAND, c.band);
       reg_write(REG_ANTENNAS, c.antennas);
       reg_write(REG_SMOOTH, c.smooth);

@@ -20,7 +20,7 @@ ABSTRACT  := $(PART)/abstract/rim_partition.lef $(PART)/abstract/rim_partition_S
              $(PART)/abstract/rim_partition_TT.lib $(PART)/abstract/rim_partition_FF.lib
 VIEWS     := $(if $(filter rim_top,$(BLOCK)),$(ABSTRACT))
 
-.PHONY: all synth floorplan pdn gpl spares place abstract ci ci-mutants ci-layout ci-flow early checks clean FORCE
+.PHONY: all synth floorplan pdn gpl spares place abstract ci ci-mutants ci-layout ci-flow early checks pictures clean FORCE
 all: place
 
 synth:     $(BUILD)/1_synth.v
@@ -134,6 +134,17 @@ checks:
 	    done; \
 	done; \
 	exit $$failed
+
+# LAYOUT PICTURES
+# Small PNGs of each level's placed database for the run records.
+STAGE ?= 6_dpl
+pictures:
+	for level in rim_partition rim_top; do \
+	    LEVEL=$$level STAGE=$(STAGE) openroad -no_init -no_splash -exit scripts/layout_boxes.tcl 2>/dev/null \
+	        | grep -E '^(die|macro|spare|other|u_)' > build/$$level/reports/$(STAGE).boxes; \
+	    klayout -b -r scripts/layout_picture.py -rd boxes=build/$$level/reports/$(STAGE).boxes \
+	        -rd png=runs/$$level.$(STAGE).png -rd width=700; \
+	done
 
 clean:
 	rm -rf $(BUILD)

@@ -1,0 +1,79 @@
+Runs
+====
+
+One line per run that decided something. Timing is at SS (0.63 V, 100 C)
+with 5% OCV and the specification's uncertainty, ideal clocks and estimated
+parasitics until the clock tree and routing exist. Hold, overflow and DRC are
+not measured before those stages, and the table says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - R1
+     - partition
+     - synthesis
+     - 
+     - 
+     - not run
+     - not run
+     - not run
+     - 7,511 (45,060 cells with 3 macros)
+     - ``r1_first_synthesis.rst``
+   * - R1
+     - top
+     - synthesis
+     - 
+     - 
+     - not run
+     - not run
+     - not run
+     - 994 (6,481 cells, partitions as blocks)
+     - ``r1_first_synthesis.rst``
+   * - R2
+     - top
+     - detailed placement
+     - -92.5
+     - 
+     - not run
+     - not run
+     - not run
+     - 
+     - ``r2_placement.rst``
+   * - R3
+     - partition
+     - detailed placement
+     - -21.9
+     - -490.5
+     - not run
+     - not run
+     - not run
+     - 5,913 placed cells, 52.6% utilisation
+     - ``r2_placement.rst``
+   * - R3
+     - top
+     - detailed placement
+     - -32.7 (clk), +514 (hclk)
+     - -70.2
+     - not run
+     - not run
+     - not run
+     - 2,306 placed cells, 10.9% of the channels
+     - ``r2_placement.rst``
+
+Other decisive runs: the reference model's trials of the delay loop
+(``r0_delay_loop.rst``) and the first mutant runs (``r4_mutants.rst``).
+
+Pictures of the placed databases (``make pictures``): ``rim_partition.6_dpl.png``
+and ``rim_top.6_dpl.png``. Macros are grey, spare groups red, and cells take
+the colour of their unit (tracker blue, subtract stage orange, correlator
+green, derotator purple, framing brown, store logic pink, bus stages cyan).

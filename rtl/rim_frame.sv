@@ -393,8 +393,10 @@ module rim_frame
     end
   end
 
+  // The flush takes the context of its last ready cycle. Sampling in every
+  // ready cycle keeps s_tvalid off these enables, since it arrives late.
   always_ff @(posedge clk) begin
-    if (flush_start) begin
+    if (flow == READY) begin
       flush_seq   <= ctx_flush_seq;
       flush_delay <= ctx_delay;
     end

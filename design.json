@@ -60,6 +60,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=long",
       "+test=converge",
       "+test=band_edges",
       "+test=pullin",

@@ -97,6 +97,11 @@ def config_words(case):
 
 
 def channel_pattern(case, rng, channel):
+    if case.pattern == "fullscale":
+        # Unit channels near the axes, so the stored channel parts reach about 29,000 in either sign
+        rb = np.arange(rim.RBS)
+        angle = np.pi / 2 * (rb % 4) + rng.uniform(-0.08, 0.08, size=(channel.shape[0], rim.RBS))
+        return np.exp(1j * angle)
     if case.pattern != "adjacent":
         return channel
     pattern = channel.copy()
@@ -273,6 +278,13 @@ def cases():
         Case("workload", base_config(enable=0xFF, band=88, antennas=7, scramble=123,
                                      symlen=26600, delay=delay_to_slope(2.0e-6)),
              symbols=3, true_delay=2.05e-6, seed=61),
+        Case("fullscale", base_config(band=40, scramble=345, loop=0x00000502),
+             symbols=4, true_delay=0.0, seed=81, amplitude=41000.0, data_db=-60.0, noise_db=-70.0,
+             pattern="fullscale"),
+        Case("track177", base_config(band=177, scramble=2047, delay=delay_to_slope(0.8e-6)),
+             symbols=6, true_delay=0.85e-6, seed=91),
+        Case("long", base_config(band=0, scramble=1234, symlen=3284, delay=delay_to_slope(2.1e-6)),
+             symbols=16, true_delay=2.2e-6, seed=71, drift=0.02e-9),
     ]
 
 

@@ -30,11 +30,22 @@ bench re-reads STATUS after each clear.
      - 26 of 30
      - 17 of 20
      - 1,091 s (-j 3)
+   * - Cases ``long``, ``fullscale``, ``track177`` and the first beats after a
+       core reset added (RTL of commit ``7094bac``)
+     - 28 of 30
+     - 17 of 20 (1 proved equivalent)
+     - 991 s (-j 3)
 
-Survivors of the last run and what they change:
+The ``save_near`` survivor fell to the ``long`` case, and the clip of the
+channel sample to the ``fullscale`` case, whose stored channel parts reach
+about 28,900. The survivors of the last run change nothing at the ports; the
+verification plan gives the reason for each. Survivors of the second run and
+what they change:
 
 - ``rim_correlator.sv`` saturation of the channel sample at -32,768. The
-  largest RB sum (12 x 65,536) scales to 32,640, so the clip never acts.
+  largest RB sum (12 x 65,536) scales to 32,640, so the clip itself never
+  acts, but the mutant's constant (-24,576) does once a stored part passes
+  it, which the ``fullscale`` case now does.
 - ``rim_partition.sv`` read request outside the band. The word read is never
   used, and a write that meets such a read only waits one cycle.
 - ``rim_delay_track.sv`` reset of the saved slopes. The first load after a

@@ -219,6 +219,7 @@ module rim_tb;
   longint      first_in [STREAMS];
   longint      first_valid_out [STREAMS];
   longint      sym_in_first [STREAMS][MAX_SYMBOLS];
+  longint      sym_in_last [STREAMS][MAX_SYMBOLS];
   longint      sym_out_last [STREAMS][MAX_SYMBOLS];
   int          input_from_symbol [STREAMS];
   longint      passthrough_after = NEVER;
@@ -248,6 +249,7 @@ module rim_tb;
       input_from_symbol[p] = MAX_SYMBOLS + 1;
       for (int k = 0; k < MAX_SYMBOLS; k++) begin
         sym_in_first[p][k] = -1;
+        sym_in_last[p][k] = -1;
         sym_out_last[p][k] = -1;
       end
     end
@@ -383,7 +385,10 @@ module rim_tb;
           mid_symbol[p] = 1'b1;
           if (s_cur[p].symbol >= 0 && s_cur[p].symbol < MAX_SYMBOLS) sym_in_first[p][s_cur[p].symbol] = cycle;
         end
-        if (s_cur[p].closes) mid_symbol[p] = 1'b0;
+        if (s_cur[p].closes) begin
+          mid_symbol[p] = 1'b0;
+          if (s_cur[p].symbol >= 0 && s_cur[p].symbol < MAX_SYMBOLS) sym_in_last[p][s_cur[p].symbol] = cycle;
+        end
       end
 
       // DRIVE
@@ -738,13 +743,17 @@ module rim_tb;
     c.beats_per_symbol = (c.antennas + 1) * SC_PER_ANT;
     c.total = c.symbols * c.beats_per_symbol;
     if (c.antennas > 7 || c.symbols < 1 || c.symbols > MAX_SYMBOLS || c.total > MAX_BEATS - 1 ||
-        c.symlen < c.beats_per_symbol + 16 || c.k2 >= c.symbols) begin
+        c.symlen < c.beats_per_symbol + 8 || c.k2 >= c.symbols) begin
       fail($sformatf("run %s case %s: configuration out of the bench's range", run_name, name));
       return;
     end
+    // Marks on the last expected line and the one after it show a short or long file. Clearing the whole
+    // memory instead took about 0.1 s of run time for every case loaded.
     if (loaded_case != name) begin
-      foreach (in_mem[i]) in_mem[i] = 33'h1_0000_0000;
-      foreach (out_mem[i]) out_mem[i] = 33'h1_0000_0000;
+      in_mem[c.total - 1] = 33'h1_0000_0000;
+      in_mem[c.total] = 33'h1_0000_0000;
+      out_mem[c.total - 1] = 33'h1_0000_0000;
+      out_mem[c.total] = 33'h1_0000_0000;
       $readmemh({base, ".in.hex"}, in_mem);
       $readmemh({base, ".out.hex"}, out_mem);
       loaded_case = name;
@@ -812,8 +821,13 @@ module rim_tb;
     end
   endtask
 
-  // Symbol k of the case starts 16 cycles after air symbol k ends. gap_mask selects streams that get idle
-  // cycles, as many as the symbol's slack allows.
+  // Symbol k of the case starts 16 cycles after air symbol k ends, or 8 when SYMLEN leaves less slack, so
+  // that it still ends before the next boundary. gap_mask selects streams that get idle cycles, as many as
+  // the symbol's slack allows.
+  function automatic int case_lead(case_t c);
+    return (c.symlen - c.beats_per_symbol < 16) ? 8 : 16;
+  endfunction
+
   task automatic case_push(case_t c, longint t0, int first_symbol, int last_symbol, int gap_mask,
                            longint start_override = -1);
     beat_t b;
@@ -821,6 +835,8 @@ module rim_tb;
     int    mode [STREAMS];
     for (int k = first_symbol; k <= last_symbol; k++) begin
       for (int p = 0; p < STREAMS; p++) begin
+        sym_in_first[p][k] = -1;
+        sym_in_last[p][k] = -1;
         budget[p] = gap_mask[p] ? c.symlen - c.beats_per_symbol - 16 - 40 : 0;
         mode[p] = want_mode(c, p, k);
       end
@@ -831,7 +847,7 @@ module rim_tb;
         b.user = {4'(k % 14), i == 0};
         b.opens = i == 0;
         b.closes = i == c.beats_per_symbol - 1;
-        b.not_before = (i != 0) ? 0 : (start_override >= 0 ? start_override : t0 + longint'(k + 1) * c.symlen + 16);
+        b.not_before = (i != 0) ? 0 : (start_override >= 0 ? start_override : t0 + longint'(k + 1) * c.symlen + case_lead(c));
         b.index = idx;
         b.symbol = k;
         for (int p = 0; p < STREAMS; p++) begin
@@ -913,6 +929,28 @@ module rim_tb;
                    c.name, c.symbols, c.total, cmp_total));
   endtask
 
+  // Each symbol must be taken while the context of its air symbol is published, and end before the next
+  // boundary. A flush can make its start late.
+  task automatic check_windows(case_t c, longint t0);
+    longint latest = 0;
+    int     latest_symbol = 0;
+    for (int p = 0; p < STREAMS; p++) begin
+      for (int k = 0; k < c.symbols; k++) begin
+        longint published = t0 + longint'(k + 1) * c.symlen;
+        if (sym_in_first[p][k] < published + 8 || sym_in_last[p][k] < sym_in_first[p][k] ||
+            sym_in_last[p][k] >= published + c.symlen)
+          fail($sformatf("run %s case %s stream %0d symbol %0d: taken from cycle %0d to %0d, outside %0d to %0d",
+                         run_name, c.name, p, k, sym_in_first[p][k] - published, sym_in_last[p][k] - published,
+                         8, c.symlen - 1));
+        else if (sym_in_first[p][k] - published > latest) begin
+          latest = sym_in_first[p][k] - published;
+          latest_symbol = k;
+        end
+      end
+    end
+    note($sformatf("case %s: latest start %0d cycles after its boundary (symbol %0d)", c.name, latest, latest_symbol));
+  endtask
+
   // Every enabled partition gives the case's output, so enable overrides the case's ENABLE (and ENABLE2 when
   // they agree) to compare more partitions with the model and keep the others as pass-through.
   task automatic run_case(string name, int gap_mask = 0, int offset = -1, bit depth = 1'b0, int enable = -1);
@@ -942,6 +980,7 @@ module rim_tb;
         fail($sformatf("run %s case %s stream %0d: %0d flush(es) due but not seen", run_name, c.name, p, flush_allow[p]));
       flush_allow[p] = 0;
     end
+    check_windows(c, t0);
     if (depth) report_depth(c);
     case_summary(c);
     note($sformatf("case %s: %0d mismatches", c.name, errors - errors_before));
@@ -978,6 +1017,7 @@ module rim_tb;
     watchdog_ns = 200000.0;
     run_case("converge", 0, -1, 1'b1, 8'hFF);
     run_case("adjacent", 0, -1, 1'b1, 8'hFE);
+    run_case("fullscale", 0, -1, 1'b1, 8'hFF);
   endtask
 
   task automatic run_band_edges();
@@ -985,6 +1025,9 @@ module rim_tb;
     run_case("band0", 0, -1, 1'b0, 8'h0F);
     run_case("bandmid", 0, -1, 1'b0, 8'hF0);
     run_case("band177", 0, -1, 1'b0, 8'h3C);
+    // The band ends on the tlast, so the last RB's tracking error joins the sum while the slope save is in
+    // flight.
+    run_case("track177", 0, -1, 1'b0, 8'hFF);
   endtask
 
   task automatic run_pullin();
@@ -1002,6 +1045,27 @@ module rim_tb;
     run_case("reconfig", 0, 20, 1'b0, 8'h0F);
     run_case("reconfig", 0, c.symlen / 2 + 37, 1'b0, 8'hF0);
     run_case("reconfig", 0, c.symlen - 64 - 80, 1'b1, 8'hFF);
+  endtask
+
+  // Symbols 8 idle cycles apart, so that every window opens while the antenna's previous slope save is
+  // still in flight. Sixteen symbols reach slot 1.
+  task automatic run_long();
+    case_t c;
+    bit    ok;
+    int    widest = 0;
+    watchdog_ns = 200000.0;
+    run_case("long", 0, -1, 1'b1, 8'hFF);
+    load_case("long", c, ok);
+    if (!ok) return;
+    for (int p = 0; p < STREAMS; p++) begin
+      for (int k = 1; k < c.symbols; k++) begin
+        int idle = int'(sym_in_first[p][k] - sym_in_last[p][k - 1]) - 1;
+        if (idle > widest) widest = idle;
+      end
+    end
+    if (widest > 8) fail($sformatf("run %s: %0d idle cycles between symbols, expected at most 8", run_name, widest));
+    note($sformatf("case long: at most %0d idle cycles between symbols", widest));
+    expect_events(8'h00, 8'h00, "events after the long case");
   endtask
 
   // Own stimulus for protocol runs: random samples, one antenna-symbol a symbol.
@@ -1306,6 +1370,42 @@ module rim_tb;
     case_push(c, t0, 0, c.symbols - 1, 0);
     wait_drain(longint'(c.symbols + 2) * c.symlen);
     case_summary(c);
+
+    // FRAMING RIGHT AFTER A CORE RESET
+    // Partitions are idle after a reset and no context is published before the first boundary, so an SOS
+    // misses its context and a first beat without SOS is a framing fault. Each stream's first beat is
+    // offered during the reset and taken in the first cycle of tready. Streams 3, 6 and 7 stay quiet and
+    // must raise nothing. Every stream ends idle or in resync.
+    sections++;
+    core_reset_assert();
+    passthrough_after = cycle - 4;
+    while (fft_tready !== 8'h00) @(posedge clk);
+    beat_q[0].push_back(own_beat(0, 1'b1, 1'b0));
+    repeat (20) beat_q[0].push_back(own_beat(0, 1'b0, 1'b0));
+    beat_q[0].push_back(own_beat(0, 1'b0, 1'b1));
+    beat_q[1].push_back(own_beat(0, 1'b0, 1'b1));
+    repeat (6) beat_q[2].push_back(own_beat(0, 1'b0, 1'b0));
+    beat_q[2].push_back(own_beat(1, 1'b1, 1'b0));
+    repeat (10) beat_q[2].push_back(own_beat(1, 1'b0, 1'b0));
+    beat_q[2].push_back(own_beat(1, 1'b0, 1'b1));
+    beat_q[4].push_back(own_beat(0, 1'b1, 1'b1));
+    beat_q[5].push_back(own_beat(0, 1'b1, 1'b0));
+    beat_q[5].push_back(own_beat(2, 1'b1, 1'b0));
+    repeat (3) beat_q[5].push_back(own_beat(2, 1'b0, 1'b0));
+    beat_q[5].push_back(own_beat(2, 1'b0, 1'b1));
+    wait_cycles(12);
+    core_reset_release();
+    wait_cycles(CLEAR_CYCLES + 20);
+    for (int p = 0; p < STREAMS; p++) begin
+      bit quiet = (p == 3 || p == 6 || p == 7);
+      if (!quiet && first_after_rise[p] != ready_rise[p])
+        fail($sformatf("run %s stream %0d: first beat after the core reset at cycle %0d, tready rose at %0d",
+                       run_name, p, first_after_rise[p], ready_rise[p]));
+    end
+    wait_drain(200);
+    expect_events(8'h35, 8'h37, "events of the first beats after a core reset");
+    clear_events(32'h00FF_FF08, "events of the first beats after a core reset");
+    passthrough_after = NEVER;
   endtask
 
   task automatic run_fabric_reset();
@@ -1627,6 +1727,7 @@ module rim_tb;
     power_up();
     case (run_name)
       "workload":     run_workload();
+      "long":         run_long();
       "converge":     run_converge();
       "band_edges":   run_band_edges();
       "pullin":       run_pullin();

@@ -20,7 +20,7 @@ ABSTRACT  := $(PART)/abstract/rim_partition.lef $(PART)/abstract/rim_partition_S
              $(PART)/abstract/rim_partition_TT.lib $(PART)/abstract/rim_partition_FF.lib
 VIEWS     := $(if $(filter rim_top,$(BLOCK)),$(ABSTRACT))
 
-.PHONY: all synth floorplan pdn gpl spares place abstract ci ci-mutants ci-layout ci-flow early checks pictures clean FORCE
+.PHONY: all synth floorplan pdn gpl spares place abstract cts grt ci ci-mutants ci-layout ci-flow early checks pictures clean FORCE
 all: place
 
 synth:     $(BUILD)/1_synth.v
@@ -69,6 +69,16 @@ $(eval $(call stage,3_pdn,2_floorplan.odb,pdn))
 $(eval $(call stage,4_gpl,3_pdn.odb,global_place))
 $(eval $(call stage,5_spares,4_gpl.odb,spares))
 $(eval $(call stage,6_dpl,5_spares.odb,detail_place))
+$(eval $(call stage,7_cts,6_dpl.odb,cts))
+$(eval $(call stage,8_grt,7_cts.odb,global_route))
+
+# CLOCK TREE AND GLOBAL ROUTE
+# The partition only, and outside CI for now.
+cts:
+	$(MAKE) --no-print-directory BLOCK=rim_partition $(PART)/7_cts.odb
+
+grt:
+	$(MAKE) --no-print-directory BLOCK=rim_partition $(PART)/8_grt.odb
 
 # PARTITION ABSTRACT
 # One session a corner, because with several loaded every view gets the slow

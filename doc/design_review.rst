@@ -6,6 +6,8 @@ requirements and the plan, each working concrete cases through it. A second
 review of the plan followed later. The table keeps every fault that held,
 with the fix that the specification now carries and the test or run that
 covers it. Bench runs are named by their plusargs (*Verification plan*).
+Rows from R3 on come from the project's own runs, and no separate review has
+read them yet.
 
 .. list-table::
    :header-rows: 1
@@ -134,3 +136,13 @@ covers it. Bench runs are named by their plusargs (*Verification plan*).
      - Every CTRL write has one wait state and answers from registered data.
        Other accesses keep zero wait states.
      - ``+test=apply``
+   * - R3-1
+     - With the register file, crossings, slot timer and seed generator fenced
+       at the north end of the central channel, the north streams' repeaters
+       lost their rows and ``fft_tvalid[3]`` to ``u_part3`` missed by 69 ps at
+       placement.
+     - medium
+     - The control units sit around the central channel's crossing with the
+       spine. Only the bus stages are fenced. The AHB paths keep over 400 ps of
+       slack on ``hclk``.
+     - Placement run R6 and ``scripts/check_floorplan.tcl``

@@ -521,9 +521,15 @@ rows are 12 um wide, and the die edges keep 4 um for port buffers.
   edge (M4), and control on the spine edge (M5). The macros stand in a row
   along the outer edge with pin channels on their west sides, because all
   their pins are on that side.
-- The central channel holds the register file, the crossings, the slot timer
-  and the seed generator at its north end by the AHB pins, and bus stage 1.
-  Channels 1 and 3 hold bus stages 0 and 2 and the stream repeaters.
+- The central channel holds bus stage 1 south of the spine, and the register
+  file, the crossings, the slot timer and the seed generator around its
+  crossing with the spine, where the context fan-out to the eight partitions
+  starts. The AHB pins sit at the channel's north end, and the 1.0 ns AHB
+  budget on a 2.0 ns clock covers the 120 um to the register file (407 ps of
+  slack at placement). Held at the
+  north end, these units took the rows that the north streams' repeaters
+  need. Channels 1 and 3 hold bus stages 0 and 2 and the stream repeaters.
+  Each bus stage is fenced into its channel.
 - Partitions route on M1 to M5. The top routes the bus and the streams on M6
   and M7 over them. M8 and M9 carry power.
 

@@ -22,11 +22,44 @@ set core [$db_block getCoreArea]
 set tile [expr {round($spare_tile * $dbu)}]
 set columns [expr {int(ceil(double([$core dx]) / $tile))}]
 set rows_of_tiles [expr {int(ceil(double([$core dy]) / $tile))}]
+
+# Fences hold their own units only, so no group may reach into one.
+set fences {}
+foreach region [$db_block getRegions] {
+    foreach box [$region getBoundaries] {
+        lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+proc free_spans {x0 y0 x1 y1} {
+    global fences
+    set spans [list [list $x0 $x1]]
+    foreach fence $fences {
+        lassign $fence fx0 fy0 fx1 fy1
+        if {$fy1 <= $y0 || $fy0 >= $y1} continue
+        set cut {}
+        foreach span $spans {
+            lassign $span left right
+            if {$fx1 <= $left || $fx0 >= $right} {
+                lappend cut $span
+                continue
+            }
+            if {$fx0 > $left} { lappend cut [list $left $fx0] }
+            if {$fx1 < $right} { lappend cut [list $fx1 $right] }
+        }
+        set spans $cut
+    }
+    return $spans
+}
+
+set group_rows [expr {round(3 * $row_height * $dbu)}]
 set segments {}
 set row_area {}
 foreach row [$db_block getRows] {
     set box [$row getBBox]
-    lappend segments [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach span [free_spans [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $group_rows}]] {
+        lappend segments [list [lindex $span 0] [$box yMin] [lindex $span 1] [$box yMax]]
+    }
     for {set column [expr {([$box xMin] - [$core xMin]) / $tile}]} \
         {$column < $columns && [$core xMin] + $column * $tile < [$box xMax]} {incr column} {
         set left [expr {max([$box xMin], [$core xMin] + $column * $tile)}]

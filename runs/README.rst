@@ -69,11 +69,74 @@ not measured before those stages, and the table says so.
      - not run
      - 2,306 placed cells, 10.9% of the channels
      - ``r2_placement.rst``
+   * - R5
+     - partition
+     - detailed placement
+     - -2.2
+     - -4.2
+     - not run
+     - not run
+     - not run
+     - 5,942 placed cells, 53.0% utilisation
+     - ``r5_placement.rst``
+   * - R5
+     - top, no fences (trial)
+     - detailed placement
+     - -32.8 (clk)
+     - -58.9
+     - not run
+     - not run
+     - not run
+     - 2,309 placed cells, 10.9% of the channels
+     - ``r5_placement.rst``
+   * - R6
+     - top
+     - detailed placement
+     - -69.1 (clk)
+     - -78.5
+     - not run
+     - not run
+     - not run
+     - 2,414 placed cells, 11.4% of the channels
+     - ``r5_bus_fences.rst``
+   * - R6b
+     - top, bus fences only (kept)
+     - detailed placement
+     - -1.8 (clk), +407 (hclk)
+     - -1.8
+     - not run
+     - not run
+     - not run
+     - 2,177 cell area, 10.3% of the channels
+     - ``r5_bus_fences.rst``
+   * - R7
+     - partition
+     - clock tree
+     - -15.9
+     - -529.0
+     - +5.7 (FF)
+     - not run
+     - not run
+     - 6,072, 53.8% utilisation
+     - ``r5_clock_tree.rst``
+   * - R7
+     - partition
+     - global route
+     - -24.4
+     - -1,900.8
+     - +9.9 (FF)
+     - 0
+     - not run
+     - 6,095, 54.0% utilisation
+     - ``r5_clock_tree.rst``
 
 Other decisive runs: the reference model's trials of the delay loop
 (``r0_delay_loop.rst``) and the first mutant runs (``r4_mutants.rst``).
 
-Pictures of the placed databases (``make pictures``): ``rim_partition.6_dpl.png``
-and ``rim_top.6_dpl.png``. Macros are grey, spare groups red, and cells take
-the colour of their unit (tracker blue, subtract stage orange, correlator
-green, derotator purple, framing brown, store logic pink, bus stages cyan).
+Pictures of the placed databases (``make pictures``, R5 and R6b):
+``rim_partition.6_dpl.png`` and ``rim_top.6_dpl.png``. Macros are grey, spare
+groups red, and cells take the colour of their unit (tracker blue, subtract
+stage orange, correlator green, derotator purple, framing brown, store logic
+pink, bus stages cyan). At the top the register file is dark red, the seed
+generator green, the configuration crossing purple and the status crossing
+brown.

@@ -29,6 +29,7 @@ if {$level eq "rim_partition"} {
     set macro_rules {
         *            fakeram_256x64 R0 north
     }
+    set unit_rules {}
     set utilisation_window {50.0 56.0}
     set keep_out 2.0
 } else {
@@ -42,6 +43,18 @@ if {$level eq "rim_partition"} {
     set macro_rules {
         u_part[0-3]  rim_partition R0 north
         u_part[4-7]  rim_partition MX south
+    }
+    # Channel of each unit, counted from the west between the partition
+    # columns, and its side of the spine
+    set unit_rules {
+        u_bus_stage0 1 any
+        u_bus_stage1 2 any
+        u_bus_stage2 3 any
+        u_regs       2 centre
+        u_cfg_cdc    2 centre
+        u_sts_cdc    2 centre
+        u_slot_timer 2 centre
+        u_seed_gen   2 centre
     }
     set utilisation_window {}
     set keep_out 0.0
@@ -123,6 +136,54 @@ foreach inst [$block getInsts] {
     }
     if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
         fault macros "$name is [$inst getPlacementStatus]"
+    }
+}
+
+# UNITS
+# Registers of each unit, by instance path. A register counts as inside its
+# channel when its centre lies between the two partition columns, and north of
+# the spine when above the spine's centre line. The north die margin, where the
+# AHB pins are, counts as the north end of every channel for units held to the
+# north or the centre. A unit at the centre
+# may also lie in the spine within 60 um of its crossing with the channel. Repair buffers may
+# leave the channel with their nets and are not counted.
+if {[llength $unit_rules]} {
+    set lefts [lsort -integer -unique [lmap box $macro_boxes {$box xMin}]]
+    set rights [lsort -integer -unique [lmap box $macro_boxes {$box xMax}]]
+    set spine [expr {([lindex [lsort -integer [lmap box $macro_boxes {$box yMin}]] end] +
+        [lindex [lsort -integer [lmap box $macro_boxes {$box yMax}]] 0]) / 2}]
+    set north_margin [lindex [lsort -integer [lmap box $macro_boxes {$box yMax}]] end]
+    set spine_low [lindex [lsort -integer [lmap box $macro_boxes {$box yMax}]] 0]
+    set spine_high [lindex [lsort -integer [lmap box $macro_boxes {$box yMin}]] end]
+    set crossing_reach [expr {round(60.0 * $dbu)}]
+    foreach {unit channel side} $unit_rules {
+        set west [lindex $rights [expr {$channel - 1}]]
+        set east [lindex $lefts $channel]
+        set total 0
+        set outside 0
+        foreach inst [$block getInsts] {
+            if {![string match "$unit/*" [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+            incr total
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set inside [expr {$x >= $west && $x <= $east && ($side ne "north" || $y >= $spine)}]
+            if {$side eq "centre" && $y >= $spine_low && $y <= $spine_high &&
+                abs($x - ($west + $east) / 2) <= $crossing_reach} {
+                set inside 1
+            }
+            if {$side ne "any" && $y >= $north_margin} {
+                set inside 1
+            }
+            if {!$inside} {
+                incr outside
+            }
+        }
+        if {$total == 0} {
+            fault units "$unit has no registers"
+        } elseif {$outside} {
+            fault units "$unit has $outside of $total registers outside channel $channel ($side)"
+        }
     }
 }
 

@@ -7,7 +7,7 @@ COLOURS = {
     "u_track": 0x1f77b4, "u_recon": 0xff7f0e, "u_corr": 0x2ca02c, "u_derot": 0x9467bd,
     "u_frame": 0x8c564b, "u_store": 0xe377c2, "u_seq": 0xbcbd22,
     "u_bus_stage0": 0x17becf, "u_bus_stage1": 0x17becf, "u_bus_stage2": 0x17becf,
-    "u_ahb_regs": 0xd62728, "u_cfg_cdc": 0x9467bd, "u_sts_cdc": 0x8c564b,
+    "u_regs": 0xd62728, "u_cfg_cdc": 0x9467bd, "u_sts_cdc": 0x8c564b,
     "u_seed_gen": 0x2ca02c, "u_slot_timer": 0xbcbd22,
 }
 

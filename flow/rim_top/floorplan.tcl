@@ -101,3 +101,73 @@ place_pin_row $fabric M5 north [expr {$centre - 40.0}] [expr {$centre - 0.5}]
 place_pin_row $core M5 north [expr {$centre - 0.5}] [expr {$centre + 3.0}]
 place_pin_row $test_west M5 north 2.0 [expr {$centre - 60.0}]
 place_pin_row $test_east M5 north [expr {$centre + 60.0}] [expr {$die_width - 2.0}]
+
+# UNIT FENCES
+# Each bus stage is fenced into its channel, 5 um wide and centred. The register
+# file, crossings, slot timer and seed generator are left free: fenced at the
+# north end they took the repeater rows of the north streams (R6). Cells outside
+# a fence's group can't be placed in it, and repair
+# buffers join no group, so every fence leaves the rows beside it free for the
+# stream repeaters and wire buffers (a BUFx16f is 1.19 um wide) and the spare
+# groups (1.6 um), and the spine crossings stay open for the context and event
+# repeaters.
+set core_box [$db_block getCoreArea]
+set site_width [expr {round(0.054 * $dbu)}]
+set row_step [expr {round($row_height * $dbu)}]
+
+proc fence_box {region x0 y0 x1 y1} {
+    global core_box site_width row_step dbu
+    set left [expr {[$core_box xMin] + int(ceil((round($x0 * $dbu) - [$core_box xMin]) / double($site_width))) * $site_width}]
+    set right [expr {[$core_box xMin] + int(floor((round($x1 * $dbu) - [$core_box xMin]) / double($site_width))) * $site_width}]
+    set bottom [expr {max([$core_box yMin], [$core_box yMin] + int(ceil((round($y0 * $dbu) - [$core_box yMin]) / double($row_step))) * $row_step)}]
+    set top [expr {min([$core_box yMax], [$core_box yMin] + int(floor((round($y1 * $dbu) - [$core_box yMin]) / double($row_step))) * $row_step)}]
+    odb::dbBox_create $region $left $bottom $right $top
+}
+
+proc fence_units {name boxes units} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    foreach box $boxes {
+        fence_box $region {*}$box
+    }
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+        foreach unit $units {
+            if {[string match "$unit/*" [$inst getName]]} {
+                $group addInst $inst
+                incr members
+                break
+            }
+        }
+    }
+    if {$members == 0} {
+        error "fence $name: no cells of $units"
+    }
+    puts "fence $name: $members cells"
+}
+
+proc channel_x {index} {
+    global die_margin partition_width partition_channel
+    set left [expr {$die_margin + $index * $partition_width + ($index - 1) * $partition_channel}]
+    return [list $left [expr {$left + $partition_channel}]]
+}
+
+set spine_bottom [expr {$die_margin + $partition_height}]
+set spine_top [expr {$spine_bottom + $partition_channel}]
+set north_edge [expr {$die_margin + 2 * $partition_height + $partition_channel}]
+set bus_side [expr {($partition_channel - 5.0) / 2}]
+
+foreach {stage channel} {u_bus_stage0 1 u_bus_stage2 3} {
+    lassign [channel_x $channel] left right
+    fence_units fence_$stage [list \
+        [list [expr {$left + $bus_side}] 0 [expr {$right - $bus_side}] [expr {$spine_bottom - 0.5}]] \
+        [list [expr {$left + $bus_side}] [expr {$spine_top + 0.5}] [expr {$right - $bus_side}] $die_height]] \
+        $stage
+}
+
+lassign [channel_x 2] left right
+fence_units fence_u_bus_stage1 [list \
+    [list [expr {$left + $bus_side}] 0 [expr {$right - $bus_side}] [expr {$spine_bottom - 0.5}]]] \
+    u_bus_stage1

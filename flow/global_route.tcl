@@ -1,0 +1,59 @@
+source [file join [file dirname [info script]] lib.tcl]
+
+set started [clock seconds]
+set ::clock_tree_built 1
+open_stage 7_cts
+set_dont_use $dont_use_cells
+set area_cts [cell_area_um2 cells]
+
+# ROUTING
+# Signals on M2 to M5 with a quarter of each layer's tracks held back, clocks on
+# M4 and M5. M1 carries the cell pins and the rails.
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+global_route -congestion_report_file $build_dir/reports/8_grt.congestion.rpt -verbose
+estimate_parasitics -global_routing
+read_constraints func
+
+# TIMING REPAIR
+# The routed clock nets move the latencies away from the tree's estimate, so
+# setup and hold are repaired again on the routed parasitics.
+global_route -start_incremental
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin 10 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/8_grt.congestion.rpt
+global_connect
+estimate_parasitics -global_routing
+read_constraints func
+
+# CHECKS
+check_placement -verbose
+check_supplies 1
+check_constraints $build_dir/reports/8_grt.check_setup.rpt
+check_macros $macro_orientations
+report_design_area
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+foreach corner {SS FF} {
+    puts [format "mean clock arrival at %s: %.1f ps" $corner [mean_clock_arrival clk $corner]]
+}
+
+# The placement summary in lib.tcl estimates its own parasitics, so this stage
+# writes its report from the routed estimate here.
+set text [capture_output {report_checks -path_delay max -group_path_count 25 -endpoint_path_count 1 -format summary}]
+append text [capture_output {report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1}]
+append text [capture_output {report_checks -path_delay min -corner FF -group_path_count 25 -endpoint_path_count 1 -format summary}]
+append text [capture_output {report_checks -path_delay min -corner FF -fields {slew cap fanout} -digits 1}]
+append text [capture_output {report_tns -digits 1}]
+set handle [open $build_dir/reports/8_grt.timing.rpt w]
+puts $handle $text
+close $handle
+report_checks -path_delay max -corner SS -digits 1
+report_checks -path_delay min -corner FF -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+set area [cell_area_um2 cells]
+puts [format "cell area %.1f um2, %+.2f%% over the tree" $area [expr {100.0 * ($area / $area_cts - 1)}]]
+puts "stage time [expr {[clock seconds] - $started}] s"
+save_stage 8_grt

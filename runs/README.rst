@@ -130,6 +130,11 @@ not measured before those stages, and the table says so.
      - 6,095, 54.0% utilisation
      - ``r5_clock_tree.rst``
 
+``make ci`` on a clean clone of commit ``0f3d044`` (2026-12-22,
+16:56 to 17:16 UTC, 19.5 minutes) reproduced R5 and R6b exactly: partition
+-2.2 ps and -4.2 ps, top -1.8 ps, SLVT 16.4% and 4.4%, spares 3.58% and
+8.06% over every tile, and passed every step.
+
 Other decisive runs: the reference model's trials of the delay loop
 (``r0_delay_loop.rst``) and the first mutant runs (``r4_mutants.rst``).
 

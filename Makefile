@@ -6,7 +6,7 @@ BUILD   := build/$(BLOCK)
 KIT     := build/kit
 PART    := build/rim_partition
 STAMP   := flow/stamp.sh
-OPENROAD = BLOCK=$(BLOCK) BUILD_DIR=$(BUILD) KIT_LIB_DIR=$(abspath $(KIT)/lib) \
+OPENROAD = BLOCK=$(BLOCK) BUILD_DIR=$(BUILD) KIT_LIB_DIR=$(abspath $(KIT)/lib) PARTITION_VIEW_DIR=$(abspath $(PART)/$(PARTITION_VIEWS)) \
            openroad -threads $(THREADS) -no_init -no_splash -exit
 TOOLS   := yosys=$(shell yosys -V) openroad=$(shell openroad -version)
 
@@ -16,11 +16,17 @@ RTL_FILES := $(sort $(wildcard $(RTL_DIR)/rim_*.sv))
 SDC_FILES := $(wildcard constraints/$(BLOCK)/*.sdc)
 SETUP     := flow/kit.tcl flow/$(BLOCK)/setup.tcl
 STAGE_SETUP := $(SETUP) flow/lib.tcl $(SDC_FILES)
-ABSTRACT  := $(PART)/abstract/rim_partition.lef $(PART)/abstract/rim_partition_SS.lib \
-             $(PART)/abstract/rim_partition_TT.lib $(PART)/abstract/rim_partition_FF.lib
-VIEWS     := $(if $(filter rim_top,$(BLOCK)),$(ABSTRACT))
+# The top reads the partition's placed abstract (abstract) in CI, and its routed
+# views (final) in the full flow.
+PARTITION_VIEWS ?= abstract
+PVIEWS    := $(PART)/$(PARTITION_VIEWS)
+ABSTRACT  := $(PVIEWS)/rim_partition.lef $(PVIEWS)/rim_partition_SS.lib \
+             $(PVIEWS)/rim_partition_TT.lib $(PVIEWS)/rim_partition_FF.lib
+VIEWS     := $(if $(filter rim_top,$(BLOCK)),$(ABSTRACT) $(PART)/reports/scan_chains.tsv)
+MACRO_GDS := $(if $(filter rim_top,$(BLOCK)),$(PART)/final/rim_partition.lef $(PART)/final/rim_partition.gds)
 
-.PHONY: all synth floorplan pdn gpl spares place abstract cts grt ci ci-mutants ci-layout ci-flow early checks pictures clean FORCE
+signoff_targets := signoff signoff-run own-checks
+.PHONY: $(signoff_targets) all synth floorplan pdn gpl spares scan place abstract cts grt route views gds final part-final ci ci-mutants ci-layout ci-flow early checks pictures clean FORCE
 all: place
 
 synth:     $(BUILD)/1_synth.v
@@ -28,6 +34,7 @@ floorplan: $(BUILD)/2_floorplan.odb
 pdn:       $(BUILD)/3_pdn.odb
 gpl:       $(BUILD)/4_gpl.odb
 spares:    $(BUILD)/5_spares.odb
+scan:      $(BUILD)/5_scan.odb
 place:     $(BUILD)/6_dpl.odb
 abstract:  $(ABSTRACT)
 
@@ -68,17 +75,53 @@ $(eval $(call stage,2_floorplan,1_synth.v,floorplan))
 $(eval $(call stage,3_pdn,2_floorplan.odb,pdn))
 $(eval $(call stage,4_gpl,3_pdn.odb,global_place))
 $(eval $(call stage,5_spares,4_gpl.odb,spares))
-$(eval $(call stage,6_dpl,5_spares.odb,detail_place))
+$(eval $(call stage,5_scan,5_spares.odb,scan))
+$(eval $(call stage,6_dpl,5_scan.odb,detail_place))
 $(eval $(call stage,7_cts,6_dpl.odb,cts))
 $(eval $(call stage,8_grt,7_cts.odb,global_route))
+$(eval $(call stage,9_route,8_grt.odb,detail_route))
 
-# CLOCK TREE AND GLOBAL ROUTE
-# The partition only, and outside CI for now.
-cts:
-	$(MAKE) --no-print-directory BLOCK=rim_partition $(PART)/7_cts.odb
+cts:   $(BUILD)/7_cts.odb
+grt:   $(BUILD)/8_grt.odb
+route: $(BUILD)/9_route.odb
 
-grt:
-	$(MAKE) --no-print-directory BLOCK=rim_partition $(PART)/8_grt.odb
+# HAND-OFF VIEWS
+# Liberty, SPEF and the abstract from the routed database, one corner a session,
+# then the GDS with the cells' and the partitions' layouts merged in.
+FINAL := $(BUILD)/final
+
+$(FINAL)/views.sig: $(BUILD)/9_route.odb FORCE
+	@$(STAMP) $@ $(BUILD)/9_route.odb flow/views.tcl $(STAGE_SETUP) "$(TOOLS)"
+
+$(FINAL)/$(BLOCK)_SS.lib: $(FINAL)/views.sig
+	for corner in SS TT FF; do \
+	    CORNER=$$corner $(OPENROAD) -log $(BUILD)/logs/10_views_$$corner.log flow/views.tcl || exit 1; \
+	done
+	cp constraints/$(BLOCK)/func.sdc $(FINAL)/$(BLOCK).func.sdc
+	cp constraints/$(BLOCK)/shift.sdc $(FINAL)/$(BLOCK).shift.sdc
+
+$(FINAL)/$(BLOCK).lef $(FINAL)/$(BLOCK)_TT.lib $(FINAL)/$(BLOCK)_FF.lib $(FINAL)/$(BLOCK).v: $(FINAL)/$(BLOCK)_SS.lib ;
+
+$(FINAL)/gds.sig: $(BUILD)/9_route.odb $(MACRO_GDS) FORCE
+	@$(STAMP) $@ $(BUILD)/9_route.odb $(MACRO_GDS) flow/gds.sh
+
+$(FINAL)/$(BLOCK).gds: $(FINAL)/gds.sig
+	flow/gds.sh $(BLOCK) $(BUILD) $(MACRO_GDS)
+
+views: $(FINAL)/$(BLOCK)_SS.lib
+gds:   $(FINAL)/$(BLOCK).gds
+final: views gds
+
+ifeq ($(BLOCK),rim_top)
+$(PART)/final/rim_partition.lef $(PART)/final/rim_partition.gds $(PART)/final/rim_partition_SS.lib \
+$(PART)/final/rim_partition_TT.lib $(PART)/final/rim_partition_FF.lib: part-final ;
+endif
+
+part-final:
+	@$(MAKE) --no-print-directory BLOCK=rim_partition final
+
+$(PART)/reports/scan_chains.tsv: FORCE
+	@$(MAKE) --no-print-directory BLOCK=rim_partition place
 
 # PARTITION ABSTRACT
 # One session a corner, because with several loaded every view gets the slow
@@ -99,11 +142,11 @@ $(PART)/abstract/rim_partition_TT.lib $(PART)/abstract/rim_partition_FF.lib: $(P
 	    -log $(PART)/logs/abstract_$(lastword $(subst _, ,$(basename $(notdir $@)))).log flow/abstract.tcl
 
 # CI
-# The model's tests, the bench on RTL, then mutants beside the layout of both
+# The model's tests, the bench on RTL with its coverage, then mutants beside the layout of both
 # levels through detailed placement with the own checks and early sign-off.
 ci:
 	cd model && python3 -m pytest -q -p no:cacheprovider test_model.py
-	signoff run -j 4 signoff/rim_top.toml --only lock,design,bench --out build/signoff/ci.bench
+	signoff run -j 4 signoff/rim_top.toml --only lock,design,bench,coverage --out build/signoff/ci.bench
 	$(MAKE) --no-print-directory -j 2 ci-mutants ci-layout
 
 ci-mutants:
@@ -127,7 +170,8 @@ early:
 	$(MAKE) BLOCK=rim_partition place
 	signoff run -j $(THREADS) signoff/rim_partition.toml --early $(PART)/6_dpl.odb --out build/signoff/rim_partition.early
 	$(MAKE) BLOCK=rim_top place
-	signoff run -j $(THREADS) signoff/rim_top.toml --early build/rim_top/6_dpl.odb --out build/signoff/rim_top.early
+	signoff run -j $(THREADS) signoff/rim_top.toml -D partition_views=abstract --early build/rim_top/6_dpl.odb \
+	    --out build/signoff/rim_top.early
 
 # OWN CHECKS
 # SLVT share, utilisation, spares and the floorplan and scan targets of each
@@ -160,3 +204,38 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# SIGN-OFF
+# Both levels to GDS from their sources, then the command at each level and the
+# own scripts. Every step runs, and any failure fails the target.
+SIGNOFF_THREADS ?= 8
+OWN_CHECKS := $(CHECKS) b0_hooks
+
+signoff:
+	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) BLOCK=rim_partition final
+	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) BLOCK=rim_top PARTITION_VIEWS=final final
+	@$(MAKE) --no-print-directory signoff-run own-checks -k
+
+signoff-run:
+	@failed=0; \
+	signoff run -j $(SIGNOFF_THREADS) signoff/rim_partition.toml --out build/signoff/rim_partition || failed=1; \
+	signoff run -j $(SIGNOFF_THREADS) signoff/rim_top.toml --out build/signoff/rim_top || failed=1; \
+	exit $$failed
+
+own-checks:
+	@failed=0; \
+	for level in rim_partition rim_top; do \
+	    for check in $(OWN_CHECKS); do \
+	        LEVEL=$$level ODB=build/$$level/9_route.odb openroad -no_init -no_splash -exit scripts/$$check.tcl \
+	            > build/$$level/reports/$$check.routed.log 2>&1 || failed=1; \
+	        tail -n 2 build/$$level/reports/$$check.routed.log | sed "s/^/$$level $$check: /"; \
+	    done; \
+	    tb/scan_shift.sh $$level > build/$$level/reports/scan_shift.log 2>&1 || failed=1; \
+	    tail -n 1 build/$$level/reports/scan_shift.log | sed "s/^/$$level scan shift: /"; \
+	done; \
+	tb/four_state.sh > build/rim_top/reports/four_state.log 2>&1 || failed=1; \
+	tail -n 1 build/rim_top/reports/four_state.log | sed "s/^/four-state: /"; \
+	sta -no_init -no_splash -exit scripts/flat_timing.tcl > build/rim_top/reports/flat_timing.log 2>&1 || failed=1; \
+	grep -q '^FLAT-TIMING MET' build/rim_top/reports/flat_timing.log || failed=1; \
+	grep '^FLAT-TIMING' build/rim_top/reports/flat_timing.log | sed "s/^/flat timing: /"; \
+	exit $$failed

@@ -6,60 +6,17 @@ set_dont_use $dont_use_cells
 set_wire_rc -clock -layer M5
 set area_placed [cell_area_um2 cells]
 
-# MACRO CLOCK PINS
-# The tree builder would put the estimate macros on a tree of their own, clocked
-# well ahead of the flops. Their clock pins leave the net for the build, and each
-# then joins the leaf of the register nearest to it on the same net.
-set db_block [ord::get_db_block]
-set macro_clocks {}
-foreach inst [block_macros] {
-    set iterm [$inst findITerm clk]
-    set net [$iterm getNet]
-    set peers {}
-    foreach other [$net getITerms] {
-        set master [[$other getInst] getMaster]
-        if {![$master isBlock] && [$master isSequential]} {
-            lappend peers $other
-        }
-    }
-    if {![llength $peers]} {
-        error "[$inst getName]/clk: no register shares its clock net [$net getName]"
-    }
-    lappend macro_clocks [list $iterm $peers]
-    $iterm disconnect
-}
-puts "macro clock pins held out of the tree: [llength $macro_clocks]"
-
 # TREE
-# No dummy loads, because with two corners loaded the builder finds no master for
-# its INVx3 (CTS-0118). No non-default rule either, since repair after the tree
-# can stop on one (ODB-0445).
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
-
-proc pin_centre {iterm} {
-    set box [$iterm getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-foreach item $macro_clocks {
-    lassign $item iterm peers
-    lassign [pin_centre $iterm] x y
-    set nearest {}
-    set distance inf
-    foreach peer $peers {
-        lassign [pin_centre $peer] px py
-        set d [expr {abs($px - $x) + abs($py - $y)}]
-        if {$d < $distance} {
-            set distance $d
-            set nearest $peer
-        }
-    }
-    $iterm connect [$nearest getNet]
-    puts [format "%s/clk on %s with %s, %.1f um away" [[$iterm getInst] getName] [[$nearest getNet] getName] \
-        [[$nearest getInst] getName] [expr {$distance / double([$db_block getDbUnitsPerMicron])}]]
-}
-
+# Clock buffers of one strength, clock wires estimated on M5. No dummy loads,
+# because with two corners loaded the builder finds no master for its INVx3
+# (CTS-0118). No non-default rule either, since repair after the tree can stop
+# on one (ODB-0445). Each level builds its tree in its own file.
+set db_block [ord::get_db_block]
+set clock_buffer BUFx12f_ASAP7_75t_$vt_tag([lindex $vt_list 0])
+set tree_args [list -root_buf $clock_buffer -buf_list [list $clock_buffer] \
+    -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load]
+source $flow_dir/$block/cts.tcl
+balance_gated_branches BUFx4f_ASAP7_75t_$vt_tag([lindex $vt_list 0]) SS
 detailed_placement
 
 # PORT BUDGETS

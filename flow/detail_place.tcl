@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] lib.tcl]
 
-open_stage 5_spares
+open_stage 5_scan
 set_dont_use $dont_use_cells
 
 # LEGALISATION
@@ -25,3 +25,4 @@ report_timing_summary 6_dpl
 report_worst_slack -max -digits 1
 report_tns -digits 1
 save_stage 6_dpl
+write_verilog $build_dir/6_dpl.v

@@ -81,6 +81,12 @@ proc read_constraints {mode} {
             return $found
         }]
     }
+    # Once the tree is built the flow times scan_en too, so that the chains get
+    # hold repair. Before it, scan_en is held as at sign-off.
+    if {![info exists ::rim_abstract_view] && [info exists ::clock_tree_built] && $::clock_tree_built} {
+        set ::flow_scan_free 1
+        catch {unset_case_analysis [get_ports scan_en]}
+    }
     set status [catch {read_sdc [file dirname $flow_dir]/constraints/$block/$mode.sdc} message]
     foreach query $strict_queries {
         rename ::$query {}
@@ -141,7 +147,7 @@ proc capture_output {command} {
 # which get theirs here.
 proc buffer_block_ports {} {
     global vt_list vt_tag
-    set buffer BUFx2_ASAP7_75t_$vt_tag([lindex $vt_list 0])
+    set buffer BUFx4f_ASAP7_75t_$vt_tag([lindex $vt_list 0])
     buffer_ports -inputs -outputs -buffer_cell $buffer
     set clock_ports {}
     foreach clock [all_clocks] {
@@ -337,4 +343,96 @@ proc report_timing_summary {name} {
     set handle [open $build_dir/reports/$name.timing.rpt w]
     puts $handle $text
     close $handle
+}
+
+# GATED BRANCHES
+# The tree builder starts each clock gate's branch from near the root, so the
+# gated registers are clocked well ahead of the free ones. Delay buffers ahead
+# of each gate's clock pin bring the mean latency of its registers to that of
+# the free registers of the same clock, at the corner given.
+proc clock_branch_of {iterm} {
+    set gate root
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver {}
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq {}} {
+            set ports [$net getBTerms]
+            return [list [expr {[llength $ports] ? [[lindex $ports 0] getName] : "none"}] $gate]
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            if {$gate eq "root"} {
+                set gate [$driver getName]
+            }
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            return [list none $gate]
+        }
+    }
+    return [list none $gate]
+}
+
+proc branch_latencies {groups corner} {
+    set sums {}
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        dict for {pin corners} $pins {
+            set name [get_full_name $pin]
+            if {![dict exists $groups $name] || ![dict exists $corners $corner]} continue
+            set key [dict get $groups $name]
+            dict lappend sums $key [expr {[dict get $corners $corner] * 1e12}]
+        }
+    }
+    set means {}
+    dict for {key values} $sums {
+        dict set means $key [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    return $means
+}
+
+proc balance_gated_branches {delay_cell corner} {
+    set block [ord::get_db_block]
+    set groups {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+        dict set groups "[$inst getName]/CLK" [clock_branch_of $clock_pin]
+    }
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set added 0
+    for {set round 0} {$round < 4} {incr round} {
+        set means [branch_latencies $groups $corner]
+        set inserted 0
+        dict for {key mean} $means {
+            lassign $key port gate
+            if {$gate eq "root" || ![dict exists $means [list $port root]]} continue
+            set short [expr {[dict get $means [list $port root]] - $mean}]
+            puts [format "gated branch %s on %s: %.1f ps, free registers %.1f ps" $gate $port $mean [expr {$mean + $short}]]
+            if {$short < 10.0} continue
+            # About 18 ps a buffer at SS, one fewer than that suggests
+            set count [expr {max(1, int($short / 18.0) - ($round == 0 ? 1 : 0))}]
+            set pin [[$block findInst $gate] findITerm CLK]
+            set box [$pin getBBox]
+            set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+            for {set index 0} {$index < $count} {incr index} {
+                set name "clock_delay_[string map {/ _ . _ [ _ ] _ \\ {}} $gate]_$added"
+                insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $gate/CLK] -location $location \
+                    -buffer_name $name -net_name ${name}_net
+                incr added
+                incr inserted
+            }
+        }
+        if {!$inserted} break
+        estimate_parasitics -placement
+    }
+    puts "gated branches: $added delay buffers"
 }

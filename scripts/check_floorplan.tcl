@@ -193,7 +193,7 @@ set cell_area 0.0
 set flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} continue
+    if {[$master isBlock] || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
     set box [$inst getBBox]
     set cell_area [expr {$cell_area + [um [$box getDX]] * [um [$box getDY]]}]
     foreach macro $macro_boxes {
@@ -206,6 +206,17 @@ foreach inst [$block getInsts] {
         incr flops
         if {![string match SDF* [$master getName]]} {
             fault scan "[$inst getName] is a [$master getName], no scan flop"
+        } else {
+            set si [[$inst findITerm SI] getNet]
+            if {$si eq "NULL" || $si eq [[$inst findITerm QN] getNet]} {
+                fault scan "[$inst getName] is on no chain"
+            } else {
+                foreach iterm [$si getITerms] {
+                    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+                        fault scan "[$inst getName] takes SI from a tie cell"
+                    }
+                }
+            }
         }
     }
 }

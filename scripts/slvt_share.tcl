@@ -6,7 +6,7 @@ read_db $database
 set counts {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} continue
+    if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
     if {![regexp {_ASAP7_75t_(SL|L|R|SRAM)$} $master -> flavour]} {
         error "$master is no kit cell"
     }

@@ -16,7 +16,7 @@ set spares 0.0
 set groups {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     set cells [expr {$cells + $area}]
     if {[regexp {^(spare_\d+_\d+_\d+)_} [$inst getName] -> group]} {

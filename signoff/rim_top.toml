@@ -1,9 +1,14 @@
 include = "signoff/rim_top.limits.toml"
 design = "design.json"
 
+# The partition's routed views; CI's early run reads the placed abstract
+[vars]
+partition_views = "final"
+
 [files]
 synth = "build/rim_top/1_synth.v"
-odb = "build/rim_top/6_dpl.odb"
+odb = "build/rim_top/9_route.odb"
+gds = "build/rim_top/final/rim_top.gds"
 
 [[mode]]
 name = "func"
@@ -18,8 +23,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "rim_partition"
-lef = "build/rim_partition/abstract/rim_partition.lef"
-lib = { slow = "build/rim_partition/abstract/rim_partition_SS.lib", typical = "build/rim_partition/abstract/rim_partition_TT.lib", fast = "build/rim_partition/abstract/rim_partition_FF.lib" }
+lef = "build/rim_partition/$partition_views/rim_partition.lef"
+gds = "build/rim_partition/final/rim_partition.gds"
+lib = { slow = "build/rim_partition/$partition_views/rim_partition_SS.lib", typical = "build/rim_partition/$partition_views/rim_partition_TT.lib", fast = "build/rim_partition/$partition_views/rim_partition_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -49,9 +55,3 @@ reason = "configuration request and acknowledge, status clear handshake, sticky 
 scheme = "qualified"
 from = ["u_cfg_cdc.hold_cfg", "u_cfg_cdc.hold_flush", "u_sts_cdc.clear_mask"]
 reason = "the configuration holding register and the status clear mask are held stable while the synchronized request gates their capture"
-
-[[crossing]]
-scheme = "static"
-from = ["u_part*.scan_out"]
-to = ["scan_out"]
-reason = "the partitions drive their scan outputs low until the chains are stitched"

@@ -15,8 +15,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # TEST
 # Functional mode: scan shift is off and test_mode leaves the clock gates and the
 # reset synchronizers to their functional controls.
-set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
+# The flow leaves scan_en free and times it, so that the chains get their hold
+# repair together with the functional paths. Sign-off holds it off here.
+if {![info exists ::flow_scan_free]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # DRIVERS AND LOADS
 # The abstract's timing views are written without the driver, because the top
@@ -51,6 +55,15 @@ set_input_delay {*}$outside -max 500 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Scan enable, in the flow only. It settles within the shift clock's 10 ns, so
+# the flow gives it a whole core cycle and no more, and it only changes between
+# shift and capture with the clocks held, so it has no hold check.
+if {[info exists ::flow_scan_free]} {
+    set_input_delay {*}$outside -max 0 [get_ports scan_en]
+    set_input_delay {*}$outside -min 0 [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
+}
 
 # RESET
 # rst_n is asynchronous and only reaches the reset synchronizer, so it is bounded

@@ -14,8 +14,12 @@ set_timing_derate -late 1.05 -net_delay
 # TEST
 # Functional mode: scan shift is off and test_mode leaves the clock gates and the
 # reset synchronizers to their functional controls.
-set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
+# The flow leaves scan_en free and times it, so that the chains get their hold
+# repair together with the functional paths. Sign-off holds it off here.
+if {![info exists ::flow_scan_free]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
@@ -67,6 +71,17 @@ set_input_delay {*}$fabric -max 500 [get_ports {scan_in[35]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[35]}]
 set_output_delay {*}$fabric -max 500 [get_ports {scan_out[35]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[35]}]
+
+# Scan enable, in the flow only. It settles within the shift clock's 10 ns, so
+# the flow gives it a whole core cycle and no more, and it only changes between
+# shift and capture with the clocks held, so it has no hold check.
+if {[info exists ::flow_scan_free]} {
+    set_input_delay {*}$core -max 0 [get_ports scan_en]
+    set_input_delay {*}$core -min 0 [get_ports scan_en]
+    set_input_delay {*}$fabric -max 0 -add_delay [get_ports scan_en]
+    set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
+}
 
 # RESET
 # rst_n is asynchronous and only reaches the reset synchronizers, so it is

@@ -23,6 +23,11 @@ set clock_layers {M4 M5}
 # CONSTRAINTS
 set unstitched_ports {}
 
+# SCAN
+# Chains of each clock, by scan port number
+set scan_chains {clk {0 1 2 3}}
+set partition_chains {}
+
 # PLACEMENT
 set place_density 0.62
 set spare_tile 20.0

@@ -8,8 +8,11 @@ set black_boxes {rim_partition}
 set kit_macros {}
 set referenced_macros {fakeram_256x64}     ;# inside the partition's RTL, read but not built here
 
-# Partition abstract, written from the placed partition
+# Partition views: the placed abstract, or the routed views in the full flow
 set abstract_dir [file normalize [file join [file dirname [info script]] ../../build/rim_partition/abstract]]
+if {[info exists ::env(PARTITION_VIEW_DIR)]} {
+    set abstract_dir $::env(PARTITION_VIEW_DIR)
+}
 set hard_macros [list rim_partition [dict create \
     lef $abstract_dir/rim_partition.lef \
     SS $abstract_dir/rim_partition_SS.lib \
@@ -26,7 +29,14 @@ set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 
 # CONSTRAINTS
-set unstitched_ports {scan_out*}           ;# constant until the chains are stitched
+set unstitched_ports {}
+
+# SCAN
+# Chains of each clock, by scan port number. Chains 0 to 31 run through the
+# partitions, four each.
+set scan_chains {clk {32 33 34} hclk {35}}
+set partition_chains {u_part0 0 u_part1 4 u_part2 8 u_part3 12 u_part4 16 u_part5 20 u_part6 24 u_part7 28}
+set partition_chain_report [file normalize [file join [file dirname [info script]] ../../build/rim_partition/reports/scan_chains.tsv]]
 
 # PLACEMENT
 set place_density 0.55

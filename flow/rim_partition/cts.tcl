@@ -1,0 +1,49 @@
+# SRAM CLOCK PINS
+# The tree builder would put the estimate macros on a tree of their own, clocked
+# well ahead of the flops. Their clock pins leave the net for the build, and each
+# then joins the leaf of the register nearest to it on the same net.
+set macro_clocks {}
+foreach inst [block_macros] {
+    set iterm [$inst findITerm clk]
+    set net [$iterm getNet]
+    set peers {}
+    foreach other [$net getITerms] {
+        set master [[$other getInst] getMaster]
+        if {![$master isBlock] && [$master isSequential]} {
+            lappend peers $other
+        }
+    }
+    if {![llength $peers]} {
+        error "[$inst getName]/clk: no register shares its clock net [$net getName]"
+    }
+    lappend macro_clocks [list $iterm $peers]
+    $iterm disconnect
+}
+puts "macro clock pins held out of the tree: [llength $macro_clocks]"
+
+# TREE
+# One tree from the clk pin at the centre of the spine edge.
+clock_tree_synthesis {*}$tree_args
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+foreach item $macro_clocks {
+    lassign $item iterm peers
+    lassign [pin_centre $iterm] x y
+    set nearest {}
+    set distance inf
+    foreach peer $peers {
+        lassign [pin_centre $peer] px py
+        set d [expr {abs($px - $x) + abs($py - $y)}]
+        if {$d < $distance} {
+            set distance $d
+            set nearest $peer
+        }
+    }
+    $iterm connect [$nearest getNet]
+    puts [format "%s/clk on %s with %s, %.1f um away" [[$iterm getInst] getName] [[$nearest getNet] getName] \
+        [[$nearest getInst] getName] [expr {$distance / double([$db_block getDbUnitsPerMicron])}]]
+}

@@ -1,0 +1,45 @@
+source [file join [file dirname [info script]] lib.tcl]
+
+# One corner a session: with several loaded, every view gets the slow corner's
+# clock-to-output, which hides hold misses at the next level up. The views carry
+# no driving cell at the inputs, since the level above times its own drivers.
+set corner $::env(CORNER)
+set out $build_dir/final
+file mkdir $out
+set ::clock_tree_built 1
+set ::rim_abstract_view 1
+
+read_db $build_dir/9_route.odb
+read_timing_views [list $corner]
+
+# PARASITICS
+# ASAP7 has one set of extraction rules for every corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $out/$design.$corner.spef.tmp
+file rename -force $out/$design.$corner.spef.tmp $out/$design.$corner.spef
+read_spef $out/$design.$corner.spef
+read_constraints func
+
+# TIMING
+# The mean clock arrival at the registers is kept beside the views, because the
+# level above balances its own registers to it.
+set latency [mean_clock_arrival clk $corner]
+set handle [open $out/$design.$corner.latency w]
+puts $handle $latency
+close $handle
+puts [format "mean clock arrival at %s: %.1f ps" $corner $latency]
+report_checks -path_delay max -digits 1
+report_checks -path_delay min -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib.tmp
+file rename -force $out/${design}_$corner.lib.tmp $out/${design}_$corner.lib
+
+# LAYOUT VIEWS
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $out/$design.lef.tmp
+    file rename -force $out/$design.lef.tmp $out/$design.lef
+    write_verilog $out/$design.v
+}

@@ -158,6 +158,8 @@ ci-layout:
 	$(MAKE) --no-print-directory THREADS=6 checks
 	$(MAKE) --no-print-directory THREADS=6 early
 	tb/four_state.sh
+	tb/scan_shift.sh rim_partition build/rim_partition/6_dpl.v
+	tb/scan_shift.sh rim_partition --broken build/rim_partition/6_dpl.v
 
 # Synthesis, floorplan and global placement of the partition. The floorplan and
 # placement stages stop on check_setup findings, constraints that match nothing,

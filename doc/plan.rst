@@ -508,6 +508,28 @@ Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz and
 ``scan_en`` and ``test_mode`` are 1. ``test_mode`` opens every clock gate and
 holds the synchronized resets off.
 
+Clock trees
+-----------
+
+- Partition. One tree from the ``clk`` pin at the centre of the spine edge,
+  built by the tree builder with BUFx12f buffers and clock wires on M4 and
+  M5. The three SRAM clock pins are held out of the build and then join the
+  leaf of the nearest register, so that they are not clocked ahead of the
+  flops on a tree of their own. The gated branches are brought to the mean
+  latency of the free registers by delay buffers ahead of each gate where they
+  fall short by more than 10 ps.
+- Top. A trunk of BUFx12f repeaters, at most 40 um apart, runs from the
+  ``clk`` pin at the north centre down the central channel to the spine. There
+  an H-tree of equal arms splits west and east, then to the four column
+  centres, where each tap drives the clock pins of the partitions above and
+  below it. Every partition pin therefore sits behind the same number of
+  repeaters and the same wire length. The top's own ``clk`` registers hang on
+  a branch from the spine centre, which the tree builder completes. Delay
+  buffers at the root of that branch then bring the mean latency of the top's
+  registers to the partitions' pin arrival plus the partition's own mean
+  insertion delay at SS, which the partition's views carry beside them.
+  ``hclk`` gets its own tree from its north pin.
+
 Floorplan
 ---------
 
@@ -592,7 +614,17 @@ Test and spare cells
 
 Every flop is a scan flop. Chains stay within one clock domain, four per
 partition, three on ``clk`` and one on ``hclk`` in the top, and each reaches
-its own top ports. ``test_mode`` keeps gated clocks running and holds the
+its own top ports. Partition chain ``k`` of ``u_partN`` is top chain
+``4N + k``, the top's ``clk`` chains are 32 to 34 and its ``hclk`` chain is 35.
+
+Chains are stitched after placement. The flops of a clock are cut into one
+stripe a chain, west to east. Each chain leaves the edge of its scan ports in
+the western half of its stripe and comes back in the eastern half, in bands
+of 5 um walked alternately east and west. A synchronizer's first stage is
+always followed by its second, so that no chain ends on a first stage. The
+scan flop has only an inverted output, so a chain of ``L`` flops delivers the
+bit shifted in ``L`` edges later, inverted when ``L`` is odd. The stitching
+stage writes each chain's length, which the scan shift simulation checks. ``test_mode`` keeps gated clocks running and holds the
 synchronized resets off.
 
 A spare group is two NAND2, two NOR2, two INV, one BUF, one AO22 in place of

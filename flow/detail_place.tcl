@@ -7,9 +7,14 @@ set_dont_use $dont_use_cells
 detailed_placement
 optimize_mirroring
 
-# SETUP REPAIR
-# Clocks stay ideal until the tree is built, so the port budgets count from the
-# clock edge.
+# ELECTRICAL AND SETUP REPAIR
+# The spares and the chains came after the placer's repair, so slew, load and
+# fan-out are repaired again first (the spare flops' scan_en loads above all).
+# Clocks stay ideal until the tree is built, so the port budgets count from
+# the clock edge.
+estimate_parasitics -placement
+repair_design
+detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -verbose
 detailed_placement

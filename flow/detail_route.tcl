@@ -6,19 +6,20 @@ open_stage 8_grt
 
 # FILL
 # Fillers and decaps go in ahead of the router, so that it routes around them.
-set tag $vt_tag([lindex $vt_list 0])
+# Each flavour needs its own, because a gap takes the implant of its row.
 set fillers {}
-foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$tag
+foreach vt [concat $vt_list $extra_vts] {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_$vt_tag($vt)
+    }
 }
 filler_placement $fillers
 global_connect
 check_placement -verbose
 
 # ROUTING
-detailed_route -output_drc $build_dir/reports/9_route.drc.rpt \
-    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
-    -save_guide_updates -verbose 1
+# The layers are those of set_routing_layers in the stage setup.
+detailed_route -output_drc $build_dir/reports/9_route.drc.rpt -save_guide_updates -verbose 1
 set violations 0
 if {[file exists $build_dir/reports/9_route.drc.rpt]} {
     set handle [open $build_dir/reports/9_route.drc.rpt r]

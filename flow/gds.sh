@@ -34,7 +34,7 @@ $PYTHON_EXE "$FLOW_HOME/util/generate_klayout_tech.py" --template "$kit/KLayout/
 # MERGE
 # The estimate SRAMs have a LEF and no layout, so their cells stay empty.
 GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name="$block" -rd in_def="$build/9_route.def" \
-  -rd in_files="$gds" -rd seal_file="" -rd out_file="$out/$block.gds.tmp" \
+  -rd in_files="$gds" -rd seal_file="" -rd out_file="$out/$block.tmp.gds" \
   -rd tech_file="$out/klayout.lyt" -rd layer_map="" \
   -r "$FLOW_HOME/util/def2stream.py" > "$build/logs/10_gds.log" 2>&1 || {
     tail -20 "$build/logs/10_gds.log"; echo "gds: merge failed"; exit 1; }
@@ -43,5 +43,5 @@ if grep -q '^\[ERROR\]' "$build/logs/10_gds.log"; then
   echo "gds: merge reported errors"
   exit 1
 fi
-mv "$out/$block.gds.tmp" "$out/$block.gds"
+mv "$out/$block.tmp.gds" "$out/$block.gds"
 ls -l "$out/$block.gds"

@@ -7,6 +7,8 @@ set_dont_use $dont_use_cells
 global_placement -density $place_density -timing_driven -routability_driven
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
+set ::flow_scan_timed 1
+read_constraints func
 buffer_block_ports
 estimate_parasitics -placement
 repair_design

@@ -46,6 +46,9 @@ proc read_timing_views {{corners {SS FF}}} {
 
 proc open_stage {name} {
     global build_dir
+    if {$name ni {2_floorplan 3_pdn}} {
+        set ::flow_scan_timed 1
+    }
     read_db $build_dir/$name.odb
     read_timing_views
     read_constraints func
@@ -81,9 +84,10 @@ proc read_constraints {mode} {
             return $found
         }]
     }
-    # Once the tree is built the flow times scan_en too, so that the chains get
-    # hold repair. Before it, scan_en is held as at sign-off.
-    if {![info exists ::rim_abstract_view] && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    # From global placement on, the flow times scan_en too, so that its net is
+    # buffered and the chains get hold repair. The placer's own repair sees it
+    # held, as at sign-off.
+    if {![info exists ::rim_abstract_view] && [info exists ::flow_scan_timed]} {
         set ::flow_scan_free 1
         catch {unset_case_analysis [get_ports scan_en]}
     }

@@ -1,4 +1,4 @@
-include = "signoff/rim_top.limits.toml"
+include = ["signoff/rim_top.limits.toml", "signoff/rim_top.bumps.toml"]
 design = "design.json"
 
 # The partition's routed views; CI's early run reads the placed abstract

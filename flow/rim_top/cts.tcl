@@ -29,6 +29,7 @@ proc clock_buffer_at {name x y input} {
     global db_block buffer_master dbu
     set core [$db_block getCoreArea]
     set inst [odb::dbInst_create $db_block $buffer_master $name]
+    lappend ::trunk_buffers $name
     set left [expr {[$core xMin] + round(($x * $dbu - [$core xMin]) / 54.0) * 54}]
     set bottom [expr {[$core yMin] + round(($y * $dbu - [$core yMin]) / 270.0) * 270}]
     $inst setLocation [expr {min(max($left, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}] $bottom
@@ -109,6 +110,10 @@ foreach inst [$db_block getInsts] {
 set tree_nets [lsort -unique $tree_nets]
 puts "clock tree: builder nets $tree_nets"
 clock_tree_synthesis {*}$tree_args -clk_nets $tree_nets
+set missing [lmap name $::trunk_buffers {expr {[$db_block findInst $name] eq "NULL" ? $name : [continue]}}]
+if {[llength $missing]} {
+    error "clock tree: the builder removed [llength $missing] of [llength $::trunk_buffers] trunk buffers, first [lrange $missing 0 4]"
+}
 
 # BALANCE
 # Delay buffers at the register root until the top's registers sit at the
@@ -121,6 +126,7 @@ set partition_latency [string trim [read $handle]]
 close $handle
 
 proc pin_arrival_ss {pin_name} {
+    sta::worst_slack_cmd max
     set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
     return [dict get [::clock_arrival::at_vertex $vertex rise] clk SS]
 }
@@ -134,17 +140,26 @@ proc balance_error {} {
     return [list $target $registers]
 }
 
-set delay_master BUFx4f_ASAP7_75t_$vt_tag([lindex $vt_list 0])
-set root_name [$register_root getName]
+# Each delay buffer goes in ahead of the register root's buffer, so the tree
+# below it stays as built.
+set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$vt_tag([lindex $vt_list 0])]
+set root_buffer [$db_block findInst clk_registers]
 for {set added 0} {$added < 30} {incr added} {
     lassign [balance_error] target registers
     puts [format "clock balance: partitions' registers at %.1f ps, top's at %.1f ps" $target $registers]
     if {$target - $registers < 8.0} break
-    set driver [[$db_block findInst clk_registers] getBBox]
-    lassign [centre_um $driver] x y
-    insert_buffer -buffer_cell $delay_master -net [get_nets $root_name] -location [list $x [expr {$y + 0.27 * ($added + 1)}]] \
-        -buffer_name clk_balance_$added -net_name clk_balance_${added}_out
-    set root_name [[[[$db_block findInst clk_balance_$added] findITerm Y] getNet] getName]
+    set input [$root_buffer findITerm A]
+    set feed [$input getNet]
+    set delay [odb::dbInst_create $db_block $delay_master clk_balance_$added]
+    set box [$root_buffer getBBox]
+    $delay setLocation [$box xMin] [expr {[$box yMin] + 270 * ($added % 4 + 1)}]
+    $delay setPlacementStatus PLACED
+    set net [odb::dbNet_create $db_block clk_balance_${added}_out]
+    $net setSigType CLOCK
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $net
+    $input disconnect
+    $input connect $net
     estimate_parasitics -placement
 }
 puts "clock balance: $added delay buffers"

@@ -60,3 +60,13 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous core reset, synchronized by rim_reset_sync"
+
+[[allow]]
+what = "constant_output"
+names = ["spare_out"]
+reason = "spare outputs, driven low in A0 and kept for the metal-only respin's saturation flag"
+
+[[allow]]
+what = "unread_input"
+names = ["spare_in"]
+reason = "spare inputs, tied low at the top in A0 and kept for the metal-only respin"

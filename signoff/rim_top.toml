@@ -1,13 +1,15 @@
 include = ["signoff/rim_top.limits.toml", "signoff/rim_top.bumps.toml"]
 design = "design.json"
 
-# The partition's routed views; CI's early run reads the placed abstract
+# The partition's routed views and the top's routed database. CI's early run
+# reads the placed abstract.
 [vars]
 partition_views = "final"
+top_stage = "9_route"
 
 [files]
 synth = "build/rim_top/1_synth.v"
-odb = "build/rim_top/9_route.odb"
+odb = "build/rim_top/$top_stage.odb"
 gds = "build/rim_top/final/rim_top.gds"
 
 [[mode]]

@@ -431,8 +431,14 @@ module rim_tb;
   longint              n_bus_out = 0;
   int                  bus_left = 0;
   bit                  bus_on = 1'b0;
+  bit                  bus_gate_test = 1'b0;     // test_mode as the stage clock gates hold it
+  bit                  bus_loaded_test = 1'b0;   // the last edge loaded every stage through test_mode
 
   initial for (int i = 0; i < 8; i++) bus_hist_valid[i] = 1'b0;
+
+  // The stage clock gates latch test_mode while clk is low, so the edge on which
+  // test_mode falls still loads every data flop. That data shows one cycle later.
+  always @(negedge clk) bus_gate_test = test_mode;
 
   function automatic logic [BUS_BITS-1:0] random_word();
     logic [BUS_BITS-1:0] w;
@@ -458,13 +464,13 @@ module rim_tb;
                          bw_out_data[63:0], bus_hist_data[j][63:0]));
         bus_last = bw_out_data;
         bus_seen = 1'b1;
-      end else if (test_mode) begin
-        // test_mode opens the stage clock gates, so the data flops load in every cycle
+      end else if (bus_loaded_test) begin
         bus_seen = 1'b0;
       end else if (bus_seen && bw_out_data !== bus_last) begin
         fail($sformatf("run %s bus: bw_out_data changed without bw_out_valid", run_name));
       end
     end
+    bus_loaded_test = bus_gate_test;
     bus_hist_valid[k] = bw_in_valid;
     bus_hist_data[k] = bw_in_data;
     if (bw_in_valid) n_bus_in++;

@@ -146,3 +146,23 @@ read them yet.
        spine. Only the bus stages are fenced. The AHB paths keep over 400 ps of
        slack on ``hclk``.
      - Placement run R6 and ``scripts/check_floorplan.tcl``
+   * - R9-1
+     - With bus stage 1 fenced only south of the spine, every bus bit turns
+       into the south row and back out, and about 1,024 bus nets share the M6
+       tracks over ``u_part5`` and ``u_part6`` with their streams. The top's
+       global route overflows by 10,129, 7,501 of it on M6.
+     - high
+     - Open. Stage 1 is to be split over both halves of the central channel
+       so the bus keeps its rows, and the M6 strap pitch over the partitions
+       rechecked. The change needs review before it is made.
+     - Global route run R9
+   * - R9-2
+     - The scan ports are timed in ``func`` at 1 GHz against a 0.5 ns budget,
+       although ``scan_en`` is held at 0 there and their only loads are SI
+       pins. The top's far partitions miss by up to 130.7 ps on them, and
+       repair spends its effort there.
+     - medium
+     - Open. A setup false path on the scan ports in ``func`` at both levels,
+       with the floorplan check proving that every load of a ``scan_in``
+       port is an SI pin. Their hold check stays.
+     - Clock-tree run R9

@@ -624,8 +624,9 @@ of 5 um walked alternately east and west. A synchronizer's first stage is
 always followed by its second, so that no chain ends on a first stage. The
 scan flop has only an inverted output, so a chain of ``L`` flops delivers the
 bit shifted in ``L`` edges later, inverted when ``L`` is odd. The stitching
-stage writes each chain's length, which the scan shift simulation checks. ``test_mode`` keeps gated clocks running and holds the
-synchronized resets off.
+stage writes each chain's length, which the scan shift simulation checks.
+``test_mode`` keeps gated clocks running and holds the synchronized resets
+off.
 
 A spare group is two NAND2, two NOR2, two INV, one BUF, one AO22 in place of
 a 2:1 mux (the kit has none), one scan flop and a tie-high and tie-low pair.
@@ -635,3 +636,17 @@ delay tracker and the subtract stage. They are sized for 3% of the routed
 cell area, about 3.7% at insertion, because the clock tree and repair add area
 later. Each spare flop sits on a nearby leaf of ``clk`` or ``hclk`` and on a
 scan chain.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``7094bac``, the last commit that changed
+``rtl/``. From here on an RTL change needs a reason from a report, a review
+or a failing test, written in its commit message. One such change is already
+known to be due. The start-of-symbol context latch takes ``s_tvalid`` in the
+cycle it arrives and misses setup by 16.6 ps at SS after routing (R8), so it
+needs a register ahead of it.
+
+The partition outline at 53% utilisation is 137.16 x 114.75 um (core 135.00 x
+112.59 um), and the die is 592.65 x 249.75 um, 2.37:1. Both come from the
+floorplan stages of R8 and R9.

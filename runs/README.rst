@@ -130,6 +130,67 @@ not measured before those stages, and the table says so.
      - 6,095, 54.0% utilisation
      - ``r5_clock_tree.rst``
 
+   * - R8
+     - partition, scan stitched
+     - clock tree
+     - -15.0
+     - -762.4
+     - +7.7 (FF)
+     - not run
+     - not run
+     - 6,120
+     - ``r8_partition_route.rst``
+   * - R8
+     - partition
+     - global route
+     - -35.1
+     - -2,813.0
+     - +10.0 (FF)
+     - 0
+     - not run
+     - 6,164
+     - ``r8_partition_route.rst``
+   * - R8
+     - partition
+     - detailed route, GDS, ``signoff run``
+     - -16.6 (sign-off extraction)
+     - -464
+     - +0.05 (FF)
+     - 0
+     - 0 router violations; deck: 391 M4.AUX.3, 69 V1.S.3
+     - 6,163.5, 54.9% utilisation
+     - ``r8_partition_route.rst``
+   * - R9
+     - top, routed partition views
+     - detailed placement
+     - -25.2
+     - -86.6
+     - not run
+     - not run
+     - not run
+     - 2,089
+     - ``r9_top_clock_tree.rst``
+   * - R9
+     - top
+     - clock tree (trunk, H-tree, 7 balance buffers)
+     - -130.7 (scan ports)
+     - -1,860.2
+     - +9.2 (FF)
+     - not run
+     - not run
+     - 2,296
+     - ``r9_top_clock_tree.rst``
+   * - R9
+     - top
+     - global route, stopped
+     - 
+     - 
+     - 
+     - 10,129 (7,501 on M6)
+     - not run
+     - 
+     - ``r9_top_clock_tree.rst``
+
 ``make ci`` on a clean clone of commit ``0f3d044`` (2026-12-22,
 16:56 to 17:16 UTC, 19.5 minutes) reproduced R5 and R6b exactly: partition
 -2.2 ps and -4.2 ps, top -1.8 ps, SLVT 16.4% and 4.4%, spares 3.58% and
@@ -145,3 +206,7 @@ stage orange, correlator green, derotator purple, framing brown, store logic
 pink, bus stages cyan). At the top the register file is dark red, the seed
 generator green, the configuration crossing purple and the status crossing
 brown.
+
+R8 and R9 add ``rim_partition.9_route.png`` (the routed partition, fillers
+left out) and ``rim_top.7_cts.png`` (the top after its clock tree), drawn
+the same way.

@@ -89,13 +89,18 @@ read them yet.
        far partition.
      - medium
      - ``s_*`` input 0.70 ns, S0 a bare register, repeaters in every channel.
-     - Placed timing of the top; flat timing once routed
+     - Placed timing of the top; flat timing once routed. The first flat
+       run (R9, top with estimated wires) still misses: -163.8 ps into
+       ``u_part3`` and -174.5 ps into ``u_part7`` at SS, both ending in the
+       SOS context latch, so the fix is not yet shown to work.
    * - DR-11
      - Spares at 3% at insertion fall to about 2.5% after the tree and repair.
      - medium
      - Spares sized at 3.7% at insertion and measured on the routed
        database.
-     - Spare-share script at placement, then on the routed database
+     - Spare-share script at placement, then on the routed database:
+       3.42% on the routed partition (R8), 6.67% on the top after its tree
+       (R9)
    * - R2-1
      - The tracker removed a phase ramp that the stored channels already
        held, so after it started the reconstruction turned away from the

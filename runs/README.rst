@@ -196,6 +196,12 @@ not measured before those stages, and the table says so.
 -2.2 ps and -4.2 ps, top -1.8 ps, SLVT 16.4% and 4.4%, spares 3.58% and
 8.06% over every tile, and passed every step.
 
+``.ci/run`` on a clean clone of commit ``f34e217`` (2026-12-22, 21:30 to
+21:59 UTC, 28.7 minutes, rc 0) passed every step, now with coverage and the
+partition's scan shift simulation and its broken-chain run. The machine was
+also running both levels' sign-off at the time, which explains the longer
+run.
+
 Other decisive runs: the reference model's trials of the delay loop
 (``r0_delay_loop.rst``) and the first mutant runs (``r4_mutants.rst``).
 

@@ -104,6 +104,35 @@ bus keeps its rows, and rechecks the M6 strap pitch over the partitions. It
 changes the floorplan of the top, so it goes through the design review
 first.
 
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` linked the top's clock-tree netlist with eight
+copies of the routed partition (the partition's SPEF from its sign-off run
+once per instance, the top's wires estimated from placement), one corner a
+session. It is a first measurement, not a sign-off figure, because the top
+has no routed wires:
+
+.. code-block:: text
+
+    mode   corner  setup_wns    setup_tns  setup_n   hold_wns     hold_tns   hold_n
+    func   SS        -174.5*     -45434.6      558     -23.7       -5071.6      585
+    func   FF         -42.4       -2238.6       98     -77.0*     -16721.9      611
+    shift  SS          33.9*          0.0        0     -26.3         -47.1        5
+    shift  FF         358.8           0.0        0     -42.7*       -547.0       49
+    FLAT-TIMING MISSED: func setup at SS -174.5 ps, func hold at FF -77.0 ps, shift hold at FF -42.7 ps
+
+Design-review finding DR-10 shows up plainly. The stream inputs into the far
+columns miss at SS: ``u_part2`` -74.6 ps, ``u_part3`` -163.8 ps, ``u_part6``
+-71.5 ps and ``u_part7`` -174.5 ps, while the near columns keep 69 to 218 ps.
+The worst endpoints are again the SOS context latch (``sym_x2[28]``) and
+``s0_data``. The top's own timing, which sees the partition through its
+Liberty view, read only -25.2 ps at placement, so the view and the flat
+netlist disagree by over 100 ps on these paths. That disagreement is the
+first thing to explain in the next pass. The worst hold paths are the bus
+input ``bw_in_valid`` into stage 0 (-77.0 ps at FF) and a bus flop into a
+spare flop's SI, which the top's own hold repair had passed.
+
 Sign-off
 --------
 

@@ -57,3 +57,13 @@ reason = "configuration request and acknowledge, status clear handshake, sticky 
 scheme = "qualified"
 from = ["u_cfg_cdc.hold_cfg", "u_cfg_cdc.hold_flush", "u_sts_cdc.clear_mask"]
 reason = "the configuration holding register and the status clear mask are held stable while the synchronized request gates their capture"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[24]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "no register has these bits, and the ID register's constant 0x5249_4D00 has them at 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "word accesses only, a transfer is started by htrans[1] alone, and no writable register field lies above bit 23"

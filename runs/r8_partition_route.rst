@@ -65,6 +65,12 @@ Figures
      - +0.05
      - cell area 6,163.5 um2, die 137.2 x 114.8 um
 
+``scripts/clock_report.tcl`` on the routed database with the views' SPEF
+reads 3,365 registers at 202.3 to 266.3 ps (mean 221.1, skew 64.0) at SS and
+112.6 to 172.4 ps (mean 132.7, skew 59.8) at FF. That report drives the clk
+port with the SDC's BUFx2; the views, written without it, give a mean of
+187.7 ps at SS, which is what the top balances to.
+
 The own checks on the routed database: SLVT 19.3% of 49,405 cells, 54.9%
 utilisation with spares and macros (core 15,200 um2), 193 spare groups at
 3.42% of cell area with every one of the 40 tiles covered, every flop a scan

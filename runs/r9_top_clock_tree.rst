@@ -58,6 +58,22 @@ there the partition's clock pin carried the whole unbuffered flop load
      - 2,089
      - 2,296 (+9.9%)
 
+``scripts/clock_report.tcl`` on the clock-tree database (wires estimated,
+clock wires on M5) reads the registers' latency and skew:
+
+.. code-block:: text
+
+    clock  corner    sinks    min_ps   mean_ps    max_ps   skew_ps
+    clk    SS         2187     449.1     502.5     626.9     177.8
+    clk    FF         2187     257.4     299.3     407.4     150.0
+    hclk   SS          372     182.7     218.8     256.1      73.4
+    hclk   FF          372     102.9     124.5     160.8      57.9
+
+The mean sits on the partitions' insertion as intended, but the spread of
+178 ps on ``clk`` is wide. The bus stages' gated branches, 512 flops each in
+a 5 um strip the height of the die, are the likely cause, and they are the
+next thing to look at in the tree.
+
 After the tree the worst setup paths are the scan ports into the far
 partitions, ``scan_in`` to ``u_part3/scan_in[2]`` at -130.7 ps in ``func``.
 Those ports carry nothing in ``func``, because ``scan_en`` is held at 0 there

@@ -156,3 +156,16 @@ Sign-off
 clock-tree database, since no routed one exists. Routing, parasitics, timing
 with extracted wires, power, IR drop, DRC and LVS cannot pass on it and are
 listed in ``signoff/pending``.
+
+.. code-block:: text
+
+    SIGNOFF FAIL rim_top (not signed off): 15 passed; failed: routing, power, ir, drc, lvs, corners,
+    parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels
+
+Lock, grid, placement, macros, size, design, structure (with the unused AHB
+bits listed under ``[[allow]]``), crossings, equivalence, bench, gatesim,
+coverage, mutants and goals passed. The failures are the checks that need
+wires or a GDS, and ``levels``, because the partition's own run is
+``SIGNOFF FAIL``. This run recorded the top's figures in
+``runs/signoff.csv``, and its pending rows were added after it.
+

@@ -13,3 +13,10 @@ rim_partition,setup_slack_ns,-0.016569
 rim_partition,synth_cells,44833
 rim_partition,timed_endpoints,13614
 rim_partition,wire_length_um,198468
+rim_top,bench_latency_cycles,8
+rim_top,bench_symbol_cycles,26216
+rim_top,cell_area_um2,2296.12
+rim_top,core_area_um2,147106
+rim_top,die_area_um2,148014
+rim_top,synth_cells,6473
+rim_top,wire_length_um,0

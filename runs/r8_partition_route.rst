@@ -81,10 +81,14 @@ the routed netlist passed on all four chains.
 Sign-off
 --------
 
-``SIGNOFF FAIL``, 16 checks passed (lock, grid, placement, size, design,
-equivalence, corners, crossings, macros, bench, exceptions, constrained, sdc,
-coverage, mutants and the antenna check, which ASAP7 has no rules for). What
-failed, with the cause where it is known:
+The first run ended in ``SIGNOFF FAIL`` with 16 checks passed. A second run
+(22:08 to 22:33 UTC, 5 threads, with ``--record``) followed the bench fix
+below and the ``[[allow]]`` entries for the spare ports. It passed 17 checks
+(lock, grid, placement, design, size, structure, crossings, corners, macros,
+equivalence, rtl, bench, constrained, sdc, exceptions, coverage and
+mutants). In it, every gate-level run passed, and ``gatesim`` failed only on
+its now stale pending row, which has been removed. ASAP7 has no antenna
+rules, so that check does not apply. What failed, with the cause where it is known:
 
 .. code-block:: text
 
@@ -97,6 +101,8 @@ failed, with the cause where it is known:
     FAIL  drc          rule/M4.AUX.3: 391 of 'M4 may not bend' at (98.06, 35.37) ...; rule/V1.S.3: 69 ...
     FAIL  gatesim      synth/test=bus and final/test=bus: fails from seed2: bw_out_data changed without bw_out_valid
     FAIL  structure    spare_out constant and spare_in unread, not yet listed under [[allow]]
+
+The last two lines are from the first run only.
 
 - The SOS context latch again. The latch loads in the cycle that
   ``s_tvalid`` arrives, from a 0.70 ns input budget. Extraction by the
@@ -113,8 +119,12 @@ failed, with the cause where it is known:
 - The short lies beside the VSS M4 strap over a DECAPx10 filler in the
   south-west corner. The DRC markers cluster in one 6 x 4 um window. Neither
   has been examined further.
-- The bus failure is in the top's bus stages, which this run simulates as
-  RTL around the partition's netlist. Its diagnosis is open.
+- The bus failure was a fault of the bench. Each stage's clock gate latches
+  ``test_mode`` while ``clk`` is low, so a stage still loads on the edge
+  where ``test_mode`` falls. The monitor read ``test_mode`` on that same
+  edge and took the load for a change without valid. It now samples
+  ``test_mode`` on the falling edge, as the gates do. With a stage's gate
+  enable tied high, the fixed check still fails in RTL (1,277 mismatches).
 
 Each miss stands in ``signoff/pending``. The spare ports now have
 ``[[allow]]`` entries with their reason.

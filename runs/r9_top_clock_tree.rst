@@ -164,7 +164,7 @@ listed in ``signoff/pending``.
 
 Lock, grid, placement, macros, size, design, structure (with the unused AHB
 bits listed under ``[[allow]]``), crossings, equivalence, bench, gatesim,
-coverage, mutants and goals passed. The failures are the checks that need
+coverage, mutants, rtl and goals passed. The failures are the checks that need
 wires or a GDS, and ``levels``, because the partition's own run is
 ``SIGNOFF FAIL``. This run recorded the top's figures in
 ``runs/signoff.csv``, and its pending rows were added after it.

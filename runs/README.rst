@@ -200,7 +200,8 @@ not measured before those stages, and the table says so.
 21:59 UTC, 28.7 minutes, rc 0) passed every step, now with coverage and the
 partition's scan shift simulation and its broken-chain run. The machine was
 also running both levels' sign-off at the time, which explains the longer
-run.
+run. A second clean clone, of ``e76befb`` on an otherwise idle machine
+(22:43 to 23:01 UTC), passed in 18.0 minutes.
 
 Other decisive runs: the reference model's trials of the delay loop
 (``r0_delay_loop.rst``) and the first mutant runs (``r4_mutants.rst``).

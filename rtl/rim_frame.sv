@@ -149,12 +149,30 @@ module rim_frame
     end
   end
 
+  // The sequence states of the context are sampled with every beat and held at
+  // the S0 beat that starts a symbol, which is the registered latch_en. At that
+  // beat they pass straight through, so sym_x1 and sym_x2 carry the same values
+  // in the same cycles as a load on latch_en itself would, while the s_tvalid
+  // input fans out to the few registers that S0 reads at the first beat only.
+  logic [LFSR_W-1:0] ctx_x1_s0;
+  logic [LFSR_W-1:0] ctx_x2_s0;
+  logic [LFSR_W-1:0] held_x1;
+  logic [LFSR_W-1:0] held_x2;
+
   always_ff @(posedge clk) begin
-    if (latch_en) begin
-      sym_x1 <= ctx_x1;
-      sym_x2 <= ctx_x2;
+    ctx_x1_s0 <= ctx_x1;
+    ctx_x2_s0 <= ctx_x2;
+  end
+
+  always_ff @(posedge clk) begin
+    if (s0_valid & s0_user[0]) begin
+      held_x1 <= ctx_x1_s0;
+      held_x2 <= ctx_x2_s0;
     end
   end
+
+  assign sym_x1 = (s0_valid & s0_user[0]) ? ctx_x1_s0 : held_x1;
+  assign sym_x2 = (s0_valid & s0_user[0]) ? ctx_x2_s0 : held_x2;
 
   // FRAMING AT S0
   frame_state_t      state;

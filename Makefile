@@ -118,16 +118,16 @@ $(PART)/final/rim_partition_TT.lib $(PART)/final/rim_partition_FF.lib: part-fina
 endif
 
 part-final:
-	@$(MAKE) --no-print-directory BLOCK=rim_partition final
+	@$(MAKE) --no-print-directory BLOCK=rim_partition BUILD=$(PART) final
 
 $(PART)/reports/scan_chains.tsv: FORCE
-	@$(MAKE) --no-print-directory BLOCK=rim_partition place
+	@$(MAKE) --no-print-directory BLOCK=rim_partition BUILD=$(PART) place
 
 # PARTITION ABSTRACT
 # One session a corner, because with several loaded every view gets the slow
 # clock-to-output.
 $(PART)/abstract/rim_partition.sig: FORCE
-	@$(MAKE) --no-print-directory BLOCK=rim_partition place
+	@$(MAKE) --no-print-directory BLOCK=rim_partition BUILD=$(PART) place
 	@$(STAMP) $@ $(PART)/6_dpl.odb flow/abstract.tcl flow/kit.tcl flow/lib.tcl flow/rim_partition/setup.tcl \
 	    constraints/rim_partition/func.sdc "$(TOOLS)"
 

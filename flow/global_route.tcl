@@ -7,17 +7,28 @@ set_dont_use $dont_use_cells
 set area_cts [cell_area_um2 cells]
 
 # ROUTING
-# Signals on M2 to M5 with a quarter of each layer's tracks held back, clocks on
-# M4 and M5. M1 carries the cell pins and the rails.
+# Signals on the level's signal layers with a quarter of each layer's tracks
+# held back for pin access, clocks on the clock layers. M1 carries the cell
+# pins and the rails. A level may hold back less on layers that reach no cell
+# pin (route_adjustments in its setup).
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+if {[info exists route_adjustments]} {
+    dict for {layer share} $route_adjustments {
+        set_global_routing_layer_adjustment $layer $share
+        puts "global route: $layer adjusted by $share"
+    }
+}
 global_route -congestion_report_file $build_dir/reports/8_grt.congestion.rpt -verbose
 estimate_parasitics -global_routing
 read_constraints func
 
 # TIMING REPAIR
 # The routed clock nets move the latencies away from the tree's estimate, so
-# setup and hold are repaired again on the routed parasitics.
+# setup and hold are repaired again on the routed parasitics. Slew, load and
+# fan-out come first: on the placement estimate the scan_en tree looked clean,
+# and after routing 242 of its pins had 0.81 ns of slew against 0.32 (R8).
 global_route -start_incremental
+repair_design -verbose
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement

@@ -96,6 +96,11 @@ proc read_constraints {mode} {
         rename ::$query {}
         rename ::flow_loose_$query ::$query
     }
+    if {!$status} {
+        # Flow only: no net drives more than 32 loads, so that no repair buffer
+        # takes a whole row of scan enables or resets (R8).
+        set_max_fanout 32 [current_design]
+    }
     if {$status} {
         error "constraints/$block/$mode.sdc: $message"
     }

@@ -119,14 +119,21 @@ foreach {clock chains} $scan_chains {
 }
 
 # PORT BUFFERS
-# Each scan port gets a buffer at its pin, like the other switching ports.
+# Each scan port gets a buffer at its pin, like the other switching ports. New
+# cells and nets take the port's name without brackets (scan_in_3_scan_buffer):
+# a bracket inside a name, as in scan_in[3]_scan, reads as a bus bit in the
+# netlist and SPEF readers, and the net loses its parasitics (R8).
+proc plain {name} {
+    return [string map {[ _ ] {}} $name]
+}
+
 proc port_buffer {name} {
     global db_block buffer_master vt_tag vt_list
     set core [$db_block getCoreArea]
     lassign [port_centre $name] x y
     set x [expr {max([$core xMin], min($x, [$core xMax] - [$buffer_master getWidth]))}]
     set y [expr {max([$core yMin], min($y, [$core yMax] - [$buffer_master getHeight]))}]
-    set inst [odb::dbInst_create $db_block $buffer_master ${name}_scan_buffer]
+    set inst [odb::dbInst_create $db_block $buffer_master [plain $name]_scan_buffer]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     return $inst
@@ -153,7 +160,7 @@ proc drive_output {name net} {
         return
     }
     set buffer [port_buffer $name]
-    set port_net [odb::dbNet_create $db_block ${name}_scan]
+    set port_net [odb::dbNet_create $db_block [plain $name]_scan]
     $bterm disconnect
     $bterm connect $port_net
     [$buffer findITerm A] connect $net
@@ -168,7 +175,7 @@ proc receive_input {name} {
         error "scan: $name already has loads"
     }
     set buffer [port_buffer $name]
-    set chain_net [odb::dbNet_create $db_block ${name}_scan]
+    set chain_net [odb::dbNet_create $db_block [plain $name]_scan]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $chain_net
     return $chain_net
@@ -201,7 +208,7 @@ foreach chain [lsort -integer [dict keys $chain_order]] {
         }
         set previous [[$inst findITerm QN] getNet]
         if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $db_block [$inst getName]_scan_qn]
+            set previous [odb::dbNet_create $db_block scan_qn_${chain}_$position]
             [$inst findITerm QN] connect $previous
         }
         puts $order_file "$chain\t$position\t[$inst getName]"

@@ -220,6 +220,99 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# SCAN PORTS
+# The constraints give the scan ports a setup false path in func. That holds
+# only while they carry no functional data: every load of a scan_in port,
+# through buffers, is a scan flop's SI pin or a partition's scan_in pin, and
+# every scan_out port is driven, through buffers, by a scan flop's QN or a
+# partition's scan_out pin.
+proc buffer_cell {inst} {
+    return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc scan_in_loads {net port depth} {
+    if {$depth > 8} {
+        fault scan-ports "$port: more than 8 buffers deep"
+        return 0
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set pin [[$iterm getMTerm] getName]
+        if {[buffer_cell $inst]} {
+            set out [[$inst findITerm Y] getNet]
+            if {$out eq "NULL"} {
+                fault scan-ports "$port: buffer [$inst getName] drives nothing"
+            } else {
+                incr loads [scan_in_loads $out $port [expr {$depth + 1}]]
+            }
+        } elseif {[$master isBlock] && [string match scan_in* $pin]} {
+            incr loads
+        } elseif {[string match SDF* [$master getName]] && $pin eq "SI"} {
+            incr loads
+        } else {
+            fault scan-ports "$port reaches [$inst getName]/$pin"
+        }
+    }
+    return $loads
+}
+
+proc scan_out_driver {net port depth} {
+    if {$depth > 8} {
+        fault scan-ports "$port: more than 8 buffers deep"
+        return
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers $iterm
+        }
+    }
+    if {[llength $drivers] != 1} {
+        fault scan-ports "$port: [llength $drivers] drivers"
+        return
+    }
+    set iterm [lindex $drivers 0]
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {[buffer_cell $inst]} {
+        set in [[$inst findITerm A] getNet]
+        if {$in eq "NULL"} {
+            fault scan-ports "$port: buffer [$inst getName] has no input"
+        } else {
+            scan_out_driver $in $port [expr {$depth + 1}]
+        }
+    } elseif {!([$master isBlock] && [string match scan_out* $pin]) &&
+              !([string match SDF* [$master getName]] && $pin eq "QN")} {
+        fault scan-ports "$port driven by [$inst getName]/$pin"
+    }
+}
+
+set scan_ports 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {[string match scan_in* $name]} {
+        incr scan_ports
+        if {$net eq "NULL" || [scan_in_loads $net $name 0] == 0} {
+            fault scan-ports "$name loads nothing"
+        }
+    } elseif {[string match scan_out* $name]} {
+        incr scan_ports
+        if {$net eq "NULL"} {
+            fault scan-ports "$name is not connected"
+        } else {
+            scan_out_driver $net $name 0
+        }
+    }
+}
+if {$scan_ports == 0} {
+    fault scan-ports "no scan ports"
+}
+
 set utilisation [expr {100.0 * ($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
 lassign $utilisation_window low high
 if {[llength $utilisation_window] && ($utilisation < $low || $utilisation > $high)} {
@@ -230,8 +323,8 @@ set total 0
 dict for {kind texts} $faults {
     incr total [llength $texts]
 }
-puts [format "%s: %d ports, %d macros, %d flops, utilisation %.1f%%, %d faults" $level \
-    [llength [$block getBTerms]] [llength $macro_boxes] $flops $utilisation $total]
+puts [format "%s: %d ports (%d scan), %d macros, %d flops, utilisation %.1f%%, %d faults" $level \
+    [llength [$block getBTerms]] $scan_ports [llength $macro_boxes] $flops $utilisation $total]
 if {$total} {
     dict for {kind texts} $faults {
         puts "FAIL: $kind, [llength $texts]: [join [lrange $texts 0 2] {; }]"

@@ -55,6 +55,14 @@ set_input_delay {*}$outside -max 500 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# In func, scan_en is 0, every load of a scan_in port is a scan flop's SI pin
+# (behind port buffers) and every scan_out port is driven by one chain's last
+# flop: the ports carry no functional data. Their setup is timed in shift; here
+# they keep only their hold check. The floorplan check proves the structure on
+# each placed and routed database.
+set_false_path -setup -from [get_ports scan_in*]
+# See above: the scan_out ports are read only in shift.
+set_false_path -setup -to [get_ports scan_out*]
 
 # Scan enable, in the flow only. It settles within the shift clock's 10 ns, so
 # the flow gives it a whole core cycle and no more, and it only changes between

@@ -72,7 +72,11 @@ lassign [centre_um [[$db_block findBTerm clk] getBBox]] port_x port_y
 puts [format "clock tree: columns %s, spine at %.2f um, clk pin at %.2f um" $columns $spine $port_x]
 
 # TRUNK
-set trunk [clock_run clk_trunk $port_x [expr {$port_y - 2.0}] $port_x $spine $root_net]
+# Beside bus stage 1's fence, which holds the middle 5 um of the central channel
+# in both rows: the trunk runs in the free strip east of it.
+set channel_centre [expr {([lindex $columns 1] + [lindex $columns 2]) / 2.0}]
+set trunk_x [expr {$channel_centre + 3.75}]
+set trunk [clock_run clk_trunk $trunk_x [expr {$port_y - 2.0}] $trunk_x $spine $root_net]
 
 # H-TREE
 # Two branches from the centre, each splitting to two column taps. The taps
@@ -81,7 +85,7 @@ set branch_x [list [expr {([lindex $columns 0] + [lindex $columns 1]) / 2.0}] \
                    [expr {([lindex $columns 2] + [lindex $columns 3]) / 2.0}]]
 set tap_nets {}
 foreach side {west east} x $branch_x pair [list [lrange $columns 0 1] [lrange $columns 2 3]] {
-    set branch [clock_run clk_${side} $port_x [expr {$spine + 1.5}] $x [expr {$spine + 1.5}] $trunk]
+    set branch [clock_run clk_${side} $trunk_x [expr {$spine + 1.5}] $x [expr {$spine + 1.5}] $trunk]
     foreach column $pair {
         set tap [clock_run clk_tap_[lsearch $columns $column] $x [expr {$spine - 1.5}] $column [expr {$spine - 1.5}] $branch]
         lappend tap_nets $tap
@@ -94,7 +98,7 @@ foreach side {west east} x $branch_x pair [list [lrange $columns 0 1] [lrange $c
 }
 
 # REGISTER TREE
-set register_root [clock_buffer_at clk_registers $port_x [expr {$spine + 4.0}] $trunk]
+set register_root [clock_buffer_at clk_registers $trunk_x [expr {$spine + 4.0}] $trunk]
 foreach iterm $register_pins {
     $iterm connect $register_root
 }

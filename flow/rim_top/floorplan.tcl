@@ -159,15 +159,15 @@ set spine_top [expr {$spine_bottom + $partition_channel}]
 set north_edge [expr {$die_margin + 2 * $partition_height + $partition_channel}]
 set bus_side [expr {($partition_channel - 5.0) / 2}]
 
-foreach {stage channel} {u_bus_stage0 1 u_bus_stage2 3} {
+# Stage 1 holds both halves of the central channel too, so that every bus bit
+# keeps its row from the west pins to the east pins. Fenced south of the spine
+# only, the north bits turned into the south row and back, and about 1,024 bus
+# nets shared the M6 tracks over u_part5 and u_part6 with their streams (global
+# route overflow 10,129, R9).
+foreach {stage channel} {u_bus_stage0 1 u_bus_stage1 2 u_bus_stage2 3} {
     lassign [channel_x $channel] left right
     fence_units fence_$stage [list \
         [list [expr {$left + $bus_side}] 0 [expr {$right - $bus_side}] [expr {$spine_bottom - 0.5}]] \
         [list [expr {$left + $bus_side}] [expr {$spine_top + 0.5}] [expr {$right - $bus_side}] $die_height]] \
         $stage
 }
-
-lassign [channel_x 2] left right
-fence_units fence_u_bus_stage1 [list \
-    [list [expr {$left + $bus_side}] 0 [expr {$right - $bus_side}] [expr {$spine_bottom - 0.5}]]] \
-    u_bus_stage1

@@ -27,6 +27,9 @@ set macro_halo 1.0
 set route_layers {M1 M7}
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
+# M6 and M7 reach no cell pin over the partitions, whose abstracts block M1 to
+# M5, so the router holds back a tenth of their tracks rather than a quarter.
+set route_adjustments {M6 0.10 M7 0.10}
 
 # CONSTRAINTS
 set unstitched_ports {}

@@ -12,6 +12,12 @@ optimize_mirroring
 # fan-out are repaired again first (the spare flops' scan_en loads above all).
 # Clocks stay ideal until the tree is built, so the port budgets count from
 # the clock edge.
+# A second pass mends the nets that the first one's fan-out buffers and the
+# legaliser stretched: after one pass a fan-out buffer of the top's scan_en tree
+# drove 32 spare flops across the die with 1.8 ns of slew.
+estimate_parasitics -placement
+repair_design
+detailed_placement
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -19,7 +19,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design_all
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -verbose

@@ -106,6 +106,16 @@ proc read_constraints {mode} {
     }
 }
 
+# Electrical repair that also reaches nets held by case analysis. The resizer
+# leaves a constant net alone, and test_mode, held at 0 in func, reached the
+# top's clock gates with 1.5 ns of slew. It is freed for the repair and held
+# again by reading the constraints.
+proc repair_design_all {} {
+    unset_case_analysis [get_ports test_mode]
+    repair_design
+    read_constraints func
+}
+
 # Unconstrained endpoints, unclocked registers, loops and inputs without a delay.
 # Names that match the block's unstitched_ports are left out, because scan outputs
 # stay constant until the chains are stitched.

@@ -10,15 +10,14 @@ set area_placed [cell_area_um2 cells]
 # Clock buffers of one strength, clock wires estimated on M5. No dummy loads,
 # because with two corners loaded the builder finds no master for its INVx3
 # (CTS-0118). No non-default rule either, since repair after the tree can stop
-# on one (ODB-0445). Leaf clusters of at most 16 sinks within 25 um: clustered
-# by the buffer's load limit alone, a leaf of the store's branch spread over
-# 35 um and its pins' clock slew reached 150 ps at TT against 60 (R8). Each
-# level builds its tree in its own file.
+# on one (ODB-0445). Each level builds its tree in its own file. Leaf clusters
+# of at most 16 sinks within 25 um, tried for the store branch's clock slew
+# (R8), cost the partition 18 ps of setup and 630 more hold buffers after the
+# tree (R10 trial), so the builder keeps clustering by the buffer's load.
 set db_block [ord::get_db_block]
 set clock_buffer BUFx12f_ASAP7_75t_$vt_tag([lindex $vt_list 0])
 set tree_args [list -root_buf $clock_buffer -buf_list [list $clock_buffer] \
-    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 25 \
-    -repair_clock_nets -apply_ndr none -dont_use_dummy_load]
+    -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load]
 source $flow_dir/$block/cts.tcl
 balance_gated_branches BUFx4f_ASAP7_75t_$vt_tag([lindex $vt_list 0]) SS
 detailed_placement
@@ -41,7 +40,7 @@ foreach corner {SS FF} {
 # Both corners are loaded, so setup is repaired at SS and hold at FF in one
 # pass each. The hold margin covers the few picoseconds that flat timing adds.
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_hold
 detailed_placement
 global_connect
 

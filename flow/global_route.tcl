@@ -30,7 +30,7 @@ read_constraints func
 global_route -start_incremental
 repair_design_all
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/8_grt.congestion.rpt
 global_connect

@@ -116,6 +116,19 @@ proc repair_design_all {} {
     read_constraints func
 }
 
+# Hold repair in up to three rounds: one round can leave endpoints behind
+# (the partition's global route stage ended at -25.3 ps after one, R10 trial).
+proc repair_hold {} {
+    for {set round 1} {$round <= 3} {incr round} {
+        repair_timing -hold -hold_margin 10 -verbose
+        set worst [worst_slack -min]
+        puts [format "hold repair round %d: worst hold slack %.1f ps" $round $worst]
+        if {$worst >= 0} {
+            break
+        }
+    }
+}
+
 # Unconstrained endpoints, unclocked registers, loops and inputs without a delay.
 # Names that match the block's unstitched_ports are left out, because scan outputs
 # stay constant until the chains are stitched.

@@ -25,7 +25,7 @@ ABSTRACT  := $(PVIEWS)/rim_partition.lef $(PVIEWS)/rim_partition_SS.lib \
 VIEWS     := $(if $(filter rim_top,$(BLOCK)),$(ABSTRACT) $(PART)/reports/scan_chains.tsv)
 MACRO_GDS := $(if $(filter rim_top,$(BLOCK)),$(PART)/final/rim_partition.lef $(PART)/final/rim_partition.gds)
 
-signoff_targets := signoff signoff-run own-checks
+signoff_targets := signoff signoff-run signoff-partition signoff-top top-final own-checks
 .PHONY: $(signoff_targets) all synth floorplan pdn gpl spares scan place abstract cts grt route views gds final part-final ci ci-mutants ci-layout ci-flow early checks pictures clean FORCE
 all: place
 
@@ -213,16 +213,25 @@ FORCE:
 SIGNOFF_THREADS ?= 8
 OWN_CHECKS := $(CHECKS) b0_hooks
 
+# The partition's sign-off run goes beside the top's flow, which only reads the
+# partition's views.
 signoff:
 	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) BLOCK=rim_partition final
-	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) BLOCK=rim_top PARTITION_VIEWS=final final
-	@$(MAKE) --no-print-directory signoff-run own-checks -k
+	@$(MAKE) --no-print-directory -j 2 -k signoff-partition top-final; \
+	status=$$?; \
+	$(MAKE) --no-print-directory -k signoff-top own-checks || status=1; \
+	exit $$status
 
-signoff-run:
-	@failed=0; \
-	signoff run -j $(SIGNOFF_THREADS) signoff/rim_partition.toml --out build/signoff/rim_partition || failed=1; \
-	signoff run -j $(SIGNOFF_THREADS) signoff/rim_top.toml --out build/signoff/rim_top || failed=1; \
-	exit $$failed
+top-final:
+	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) BLOCK=rim_top PARTITION_VIEWS=final final
+
+signoff-run: signoff-partition signoff-top
+
+signoff-partition:
+	signoff run -j $(SIGNOFF_THREADS) signoff/rim_partition.toml --out build/signoff/rim_partition
+
+signoff-top:
+	signoff run -j $(SIGNOFF_THREADS) signoff/rim_top.toml --out build/signoff/rim_top
 
 own-checks:
 	@failed=0; \

@@ -20,6 +20,61 @@ set tree_args [list -root_buf $clock_buffer -buf_list [list $clock_buffer] \
     -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load]
 source $flow_dir/$block/cts.tcl
 balance_gated_branches BUFx4f_ASAP7_75t_$vt_tag([lindex $vt_list 0]) SS
+
+# PORT REGISTERS
+# The port budgets count from the registers' mean clock arrival, so a register
+# that captures an input port on an early leaf loses that much of its budget:
+# the partition's s_tvalid registers sat about 48 ps ahead of the mean and
+# missed by 50 ps at global route (R10 trial). A level names such ports in
+# delayed_port_inputs; their capturing registers get delay buffers ahead of
+# them on their leaf net, up to the mean arrival at SS.
+proc delay_port_registers {ports delay_cell corner} {
+    set ::clock_tree_built 1
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set latencies {}
+    set all {}
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        if {$clock ne "clk"} continue
+        dict for {pin corners} $pins {
+            if {![dict exists $corners $corner]} continue
+            set time [expr {[dict get $corners $corner] * 1e12}]
+            dict set latencies [get_full_name $pin] $time
+            lappend all $time
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    set leaves {}
+    foreach cell [all_fanout -from [get_ports $ports] -endpoints_only -only_cells] {
+        set clock_pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+        if {[llength $clock_pin] != 1} continue
+        set clock_name [get_full_name $clock_pin]
+        if {![dict exists $latencies $clock_name]} continue
+        set short [expr {$mean - [dict get $latencies $clock_name]}]
+        if {$short < 12.0} continue
+        set count [expr {int(round($short / 18.0))}]
+        if {$count < 1} continue
+        set net [get_nets -of_objects $clock_pin]
+        dict lappend leaves [list [get_full_name $net] $count] $clock_pin
+    }
+    set added 0
+    dict for {key loads} $leaves {
+        lassign $key net count
+        set box [[sta::sta_to_db_pin [lindex $loads 0]] getBBox]
+        set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+        for {set index 0} {$index < $count} {incr index} {
+            set name "port_delay_$added"
+            insert_buffer -buffer_cell $delay_cell -load_pins $loads -location $location \
+                -buffer_name $name -net_name ${name}_net
+            incr added
+        }
+        puts [format "port registers on %s: %d, %d delay buffers" $net [llength $loads] $count]
+    }
+    puts [format "port registers: mean clock arrival %.1f ps at %s, %d delay buffers" $mean $corner $added]
+}
+if {[info exists delayed_port_inputs]} {
+    delay_port_registers $delayed_port_inputs BUFx4f_ASAP7_75t_$vt_tag([lindex $vt_list 0]) SS
+}
 detailed_placement
 
 # PORT BUDGETS
@@ -39,6 +94,7 @@ foreach corner {SS FF} {
 # TIMING REPAIR
 # Both corners are loaded, so setup is repaired at SS and hold at FF in one
 # pass each. The hold margin covers the few picoseconds that flat timing adds.
+repair_design_all
 repair_timing -setup -verbose
 repair_hold
 detailed_placement

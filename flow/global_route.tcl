@@ -28,7 +28,7 @@ read_constraints func
 # fan-out come first: on the placement estimate the scan_en tree looked clean,
 # and after routing 242 of its pins had 0.81 ns of slew against 0.32 (R8).
 global_route -start_incremental
-repair_design_all
+repair_design -verbose
 repair_timing -setup -verbose
 repair_hold
 detailed_placement

@@ -47,3 +47,8 @@ foreach item $macro_clocks {
     puts [format "%s/clk on %s with %s, %.1f um away" [[$iterm getInst] getName] [[$nearest getNet] getName] \
         [[$nearest getInst] getName] [expr {$distance / double([$db_block getDbUnitsPerMicron])}]]
 }
+
+# PORT REGISTERS
+# The stream inputs' capturing registers are brought to the mean clock arrival
+# that their budget counts from (flow/cts.tcl).
+set delayed_port_inputs {s_tvalid s_tlast s_tuser* s_tdata*}

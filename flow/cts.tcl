@@ -22,40 +22,82 @@ source $flow_dir/$block/cts.tcl
 balance_gated_branches BUFx4f_ASAP7_75t_$vt_tag([lindex $vt_list 0]) SS
 
 # PORT REGISTERS
-# The port budgets count from the registers' mean clock arrival, so a register
-# that captures an input port on an early leaf loses that much of its budget:
-# the partition's s_tvalid registers sat about 48 ps ahead of the mean and
-# missed by 50 ps at global route (R10 trial). A level names such ports in
-# delayed_port_inputs; their capturing registers get delay buffers ahead of
-# them on their leaf net, up to the mean arrival at SS.
-proc delay_port_registers {ports delay_cell corner} {
+# The port budgets count from the registers' mean clock arrival, taken late at
+# the reference register, while a capturing register's clock is taken early:
+# with 5% derates on about 270 ps of tree, the partition's s_tvalid paths lost
+# 48 ps to that at global route and missed by 50 ps (R10 trial). A level names
+# such ports in delayed_port_inputs; their capturing registers get delay
+# buffers ahead of them on their leaf net, up to 24 ps after the mean arrival
+# at SS (inside the 30 ps that sign-off allows registers on port paths).
+# Registers whose D pin a port reaches through logic, found in the database
+proc port_capture_registers {patterns} {
+    set block [ord::get_db_block]
+    set found {}
+    set seen {}
+    set frontier {}
+    foreach bterm [$block getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+                lappend frontier [$bterm getNet]
+                break
+            }
+        }
+    }
+    for {set depth 0} {$depth < 32 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock]} continue
+                if {[$master isSequential]} {
+                    if {[[$iterm getMTerm] getName] eq "D"} {
+                        dict set found [$inst getName] 1
+                    }
+                    continue
+                }
+                if {[dict exists $seen [$inst getName]]} continue
+                dict set seen [$inst getName] 1
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend next [$out getNet]
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return [dict keys $found]
+}
+
+proc delay_port_registers {ports delay_cell corner offset} {
     set ::clock_tree_built 1
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
-    set latencies {}
+    # register name -> {clock pin, latency in ps}
+    set registers {}
     set all {}
     dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
         if {$clock ne "clk"} continue
         dict for {pin corners} $pins {
             if {![dict exists $corners $corner]} continue
             set time [expr {[dict get $corners $corner] * 1e12}]
-            dict set latencies [get_full_name $pin] $time
+            dict set registers [[[sta::sta_to_db_pin $pin] getInst] getName] [list $pin $time]
             lappend all $time
         }
     }
     set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
     set leaves {}
-    foreach cell [all_fanout -from [get_ports $ports] -endpoints_only -only_cells] {
-        set clock_pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
-        if {[llength $clock_pin] != 1} continue
-        set clock_name [get_full_name $clock_pin]
-        if {![dict exists $latencies $clock_name]} continue
-        set short [expr {$mean - [dict get $latencies $clock_name]}]
-        if {$short < 12.0} continue
+    set captured [port_capture_registers $ports]
+    foreach name $captured {
+        if {![dict exists $registers $name]} continue
+        lassign [dict get $registers $name] clock_pin time
+        set short [expr {$mean + $offset - $time}]
         set count [expr {int(round($short / 18.0))}]
-        if {$count < 1} continue
-        set net [get_nets -of_objects $clock_pin]
-        dict lappend leaves [list [get_full_name $net] $count] $clock_pin
+        if {$short < 12.0 || $count < 1} continue
+        set net [[[sta::sta_to_db_pin $clock_pin] getNet] getName]
+        dict lappend leaves [list $net $count] $clock_pin
     }
     set added 0
     dict for {key loads} $leaves {
@@ -70,10 +112,11 @@ proc delay_port_registers {ports delay_cell corner} {
         }
         puts [format "port registers on %s: %d, %d delay buffers" $net [llength $loads] $count]
     }
-    puts [format "port registers: mean clock arrival %.1f ps at %s, %d delay buffers" $mean $corner $added]
+    puts [format "port registers: %d capture the ports, mean clock arrival %.1f ps at %s, target %+.1f ps, %d delay buffers" \
+        [llength $captured] $mean $corner $offset $added]
 }
 if {[info exists delayed_port_inputs]} {
-    delay_port_registers $delayed_port_inputs BUFx4f_ASAP7_75t_$vt_tag([lindex $vt_list 0]) SS
+    delay_port_registers $delayed_port_inputs BUFx4f_ASAP7_75t_$vt_tag([lindex $vt_list 0]) SS 24.0
 }
 detailed_placement
 

@@ -32,7 +32,13 @@ repair_design -verbose
 repair_timing -setup -verbose
 repair_hold
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/8_grt.congestion.rpt
+# The incremental route makes no extra iterations, and after the repair
+# buffers it can end congested (the partition did, R10): the whole design is
+# then routed again with them.
+if {[catch {global_route -end_incremental -congestion_report_file $build_dir/reports/8_grt.congestion.rpt} message]} {
+    puts "global route: the incremental route ended congested ($message); routing again"
+    global_route -congestion_report_file $build_dir/reports/8_grt.congestion.rpt -verbose
+}
 global_connect
 estimate_parasitics -global_routing
 read_constraints func

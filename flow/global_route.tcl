@@ -18,7 +18,26 @@ if {[info exists route_adjustments]} {
         puts "global route: $layer adjusted by $share"
     }
 }
-global_route -congestion_report_file $build_dir/reports/8_grt.congestion.rpt -verbose
+# A level may let the route finish with overflow left (route_overflow_reason
+# in its setup, which says why); the stage then counts what is left.
+set overflow_args {}
+if {[info exists route_overflow_reason]} {
+    set overflow_args -allow_congestion
+    puts "global route: overflow allowed, because $route_overflow_reason"
+}
+
+proc report_overflow {report} {
+    set count 0
+    if {[file exists $report]} {
+        set handle [open $report r]
+        set count [regexp -all -line {^violation type:} [read $handle]]
+        close $handle
+    }
+    puts "global route: $count congested gcell edges left"
+}
+
+global_route -congestion_report_file $build_dir/reports/8_grt.congestion.rpt -verbose {*}$overflow_args
+report_overflow $build_dir/reports/8_grt.congestion.rpt
 estimate_parasitics -global_routing
 read_constraints func
 
@@ -37,8 +56,9 @@ detailed_placement
 # then routed again with them.
 if {[catch {global_route -end_incremental -congestion_report_file $build_dir/reports/8_grt.congestion.rpt} message]} {
     puts "global route: the incremental route ended congested ($message); routing again"
-    global_route -congestion_report_file $build_dir/reports/8_grt.congestion.rpt -verbose
+    global_route -congestion_report_file $build_dir/reports/8_grt.congestion.rpt -verbose {*}$overflow_args
 }
+report_overflow $build_dir/reports/8_grt.congestion.rpt
 global_connect
 estimate_parasitics -global_routing
 read_constraints func

@@ -30,6 +30,11 @@ set clock_layers {M4 M7}
 # M6 and M7 reach no cell pin over the partitions, whose abstracts block M1 to
 # M5, so the router holds back a tenth of their tracks rather than a quarter.
 set route_adjustments {M6 0.10 M7 0.10}
+# The global router counts about half of M6's tracks over a partition (1.79
+# million resources against 3.56 million with the partitions taken out), which
+# the detailed router does not share: on the R8 views, a route left with 429
+# overflowed edges (65 on M6) routed in detail to one violation (R10 trial).
+set route_overflow_reason "the global router counts half of M6's tracks over the partitions"
 
 # CONSTRAINTS
 set unstitched_ports {}

@@ -157,9 +157,15 @@ read them yet.
        tracks over ``u_part5`` and ``u_part6`` with their streams. The top's
        global route overflows by 10,129, 7,501 of it on M6.
      - high
-     - Open. Stage 1 is to be split over both halves of the central channel
-       so the bus keeps its rows, and the M6 strap pitch over the partitions
-       rechecked. The change needs review before it is made.
+     - Made. Stage 1 is fenced in both halves of the central channel like
+       stages 0 and 2, the clock trunk moves beside its fence, and global
+       route holds back a tenth of M6 and M7 rather than a quarter. On the
+       R8 views (R10 trial) the first pass of global route overflowed by
+       7,960 (7,339 on M6, mostly in the north row) and ten extra iterations
+       brought it to 429 (65 on M6). The M6 straps were left at their pitch:
+       the global router counts about half of M6's tracks over a partition
+       (1.79 million resources against 3.56 million with the partitions
+       removed, straps included), which the detailed router does not share.
      - Global route run R9
    * - R9-2
      - The scan ports are timed in ``func`` at 1 GHz against a 0.5 ns budget,
@@ -167,7 +173,12 @@ read them yet.
        pins. The top's far partitions miss by up to 130.7 ps on them, and
        repair spends its effort there.
      - medium
-     - Open. A setup false path on the scan ports in ``func`` at both levels,
-       with the floorplan check proving that every load of a ``scan_in``
-       port is an SI pin. Their hold check stays.
+     - Made. A setup false path from the ``scan_in`` ports and to the
+       ``scan_out`` ports in ``func`` at both levels, each with its reason
+       above it in the SDC; their hold check stays and their setup is timed
+       in ``shift``. ``scripts/check_floorplan.tcl`` proves the structure on
+       every database it reads: each ``scan_in`` port reaches, through
+       buffers, only SI pins or partition ``scan_in`` pins, and each
+       ``scan_out`` port is driven by a QN or a partition ``scan_out`` pin.
+       It failed on a copy with one flop's D moved onto a ``scan_in`` net.
      - Clock-tree run R9

@@ -519,7 +519,9 @@ Clock trees
   latency of the free registers by delay buffers ahead of each gate where they
   fall short by more than 10 ps.
 - Top. A trunk of BUFx12f repeaters, at most 40 um apart, runs from the
-  ``clk`` pin at the north centre down the central channel to the spine. There
+  ``clk`` pin at the north centre down the central channel to the spine, in
+  the free strip 3.75 um east of the channel centre beside bus stage 1's
+  fence. There
   an H-tree of equal arms splits west and east, then to the four column
   centres, where each tap drives the clock pins of the partitions above and
   below it. Every partition pin therefore sits behind the same number of
@@ -543,17 +545,29 @@ rows are 12 um wide, and the die edges keep 4 um for port buffers.
   edge (M4), and control on the spine edge (M5). The macros stand in a row
   along the outer edge with pin channels on their west sides, because all
   their pins are on that side.
-- The central channel holds bus stage 1 south of the spine, and the register
-  file, the crossings, the slot timer and the seed generator around its
-  crossing with the spine, where the context fan-out to the eight partitions
-  starts. The AHB pins sit at the channel's north end, and the 1.0 ns AHB
-  budget on a 2.0 ns clock covers the 120 um to the register file (407 ps of
-  slack at placement). Held at the
-  north end, these units took the rows that the north streams' repeaters
-  need. Channels 1 and 3 hold bus stages 0 and 2 and the stream repeaters.
-  Each bus stage is fenced into its channel.
+- The central channel holds bus stage 1 in both halves, north and south of
+  the spine, so that every bus bit keeps its row from the west pins to the
+  east pins (fenced south only, the north bits crossed into the south row and
+  back, and global route overflowed on M6, R9). The register file, the
+  crossings, the slot timer and the seed generator sit around its crossing
+  with the spine, within 75 um of it along the spine, where the context
+  fan-out to the eight partitions starts. The AHB pins sit at the channel's
+  north end, and the 1.0 ns AHB budget on a 2.0 ns clock covers the 120 um to
+  the register file (407 ps of slack at placement). Held at the north end,
+  these units took the rows that the north streams' repeaters need. Channels
+  1 and 3 hold bus stages 0 and 2 and the stream repeaters.
+  Each bus stage is fenced into the middle 5 um of its channel, in both
+  halves.
 - Partitions route on M1 to M5. The top routes the bus and the streams on M6
-  and M7 over them. M8 and M9 carry power.
+  and M7 over them, and global route holds back a tenth of those two layers'
+  tracks (a quarter on the layers that reach cell pins). M8 and M9 carry
+  power.
+- Scan ports carry no functional data, so they have a setup false path in
+  ``func`` at both levels and keep their hold check; their setup is timed in
+  ``shift``. The floorplan check proves the structure this rests on: every
+  load of a ``scan_in`` port, through buffers, is a scan flop's SI pin or a
+  partition's ``scan_in`` pin, and every ``scan_out`` port is driven by a scan
+  flop's QN or a partition's ``scan_out`` pin.
 
 The partition outline comes from the synthesized area at 53% utilization
 (cells with spares and taps, plus macros, over the core). The run records

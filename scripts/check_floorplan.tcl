@@ -144,9 +144,12 @@ foreach inst [$block getInsts] {
 # channel when its centre lies between the two partition columns, and north of
 # the spine when above the spine's centre line. The north die margin, where the
 # AHB pins are, counts as the north end of every channel for units held to the
-# north or the centre. A unit at the centre
-# may also lie in the spine within 60 um of its crossing with the channel. Repair buffers may
-# leave the channel with their nets and are not counted.
+# north or the centre. A unit at the centre may also lie in the spine within
+# 75 um of its crossing with the channel: since bus stage 1 holds the middle of
+# the central channel in both rows (R10), the seed generator spreads along the
+# spine, up to 70 um from the crossing (62 of its 321 registers lay beyond the
+# earlier 60 um). Repair buffers may leave the channel with their nets and are
+# not counted.
 if {[llength $unit_rules]} {
     set lefts [lsort -integer -unique [lmap box $macro_boxes {$box xMin}]]
     set rights [lsort -integer -unique [lmap box $macro_boxes {$box xMax}]]
@@ -155,7 +158,7 @@ if {[llength $unit_rules]} {
     set north_margin [lindex [lsort -integer [lmap box $macro_boxes {$box yMax}]] end]
     set spine_low [lindex [lsort -integer [lmap box $macro_boxes {$box yMax}]] 0]
     set spine_high [lindex [lsort -integer [lmap box $macro_boxes {$box yMin}]] end]
-    set crossing_reach [expr {round(60.0 * $dbu)}]
+    set crossing_reach [expr {round(75.0 * $dbu)}]
     foreach {unit channel side} $unit_rules {
         set west [lindex $rights [expr {$channel - 1}]]
         set east [lindex $lefts $channel]

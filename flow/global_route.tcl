@@ -22,8 +22,8 @@ if {[info exists route_adjustments]} {
 # in its setup, which says why); the stage then counts what is left.
 set overflow_args {}
 if {[info exists route_overflow_reason]} {
-    set overflow_args -allow_congestion
-    puts "global route: overflow allowed, because $route_overflow_reason"
+    set overflow_args [list -allow_congestion -congestion_iterations $route_iterations]
+    puts "global route: overflow allowed after $route_iterations extra iterations, because $route_overflow_reason"
 }
 
 proc report_overflow {report} {

@@ -35,6 +35,9 @@ set route_adjustments {M6 0.10 M7 0.10}
 # the detailed router does not share: on the R8 views, a route left with 429
 # overflowed edges (65 on M6) routed in detail to one violation (R10 trial).
 set route_overflow_reason "the global router counts half of M6's tracks over the partitions"
+# Ten extra iterations took the R10 trial from 7,960 to 429 overflowed edges in
+# 6.5 minutes; fifty had not ended after 50 minutes.
+set route_iterations 10
 
 # CONSTRAINTS
 set unstitched_ports {}

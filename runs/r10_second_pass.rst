@@ -38,3 +38,84 @@ Each change answers a miss that R8 or R9 recorded.
    * - Bus stage 1 fenced in both halves of the central channel; M6 and M7
        held back a tenth at global route
      - R9-1: top global route overflow 10,129
+
+Partition
+---------
+
+``make signoff`` (8 threads) in a clean clone, 2026-12-23, commit
+``f52045b`` for the partition's stages. The clone ran the target several
+times while the flow was mended: every stage whose inputs changed was
+rebuilt, and the partition's last stages (2_floorplan to GDS) all come from
+that commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, TNS at SS (ps)
+     - Hold at FF (ps)
+     - Other
+   * - Detailed placement
+     - -1.2, -2.7
+     - not run
+     - 53% utilization
+   * - Clock tree
+     - -6.1, -26.1
+     - +8.3
+     - 23 port delay buffers, 2,035 hold buffers, cell area +3.95%
+   * - Global route
+     - -21.7, -556.1
+     - +8.8
+     - overflow 0 (the incremental route after repair ended congested and
+       the stage routed the design again), 116 hold buffers
+   * - Detailed route
+     - 
+     - 
+     - 0 router violations, 0 antenna violations, 758 s
+   * - ``signoff run``
+     - -6.4 (10 endpoints) at SS; +57.0 at TT; +89.3 at FF
+     - +1.7 at FF
+     - SIGNOFF FAIL, see below
+
+The first attempt at this stage sequence (leaf clusters of 16 sinks within
+25 um) ended the clock tree at -32.7 ps with 1,963 hold buffers; clustering by
+the buffer's load came back. The second stopped at global route with
+GRT-0229 (an edge usage of 65535) when the constraints were read again inside
+the incremental route; the repair of held nets moved to the clock-tree stage.
+The third ended its incremental route congested (GRT-0116), which the stage
+now answers with a second full route.
+
+Sign-off of the partition (``build/signoff/rim_partition``): 17 checks pass,
+among them bench, coverage (97.96% lines, 95.02% branches), mutants (28 of 30,
+17 of 20 in control), gatesim on the synthesized and the final netlist, equiv,
+rtl, crossings, sdc, constrained, exceptions (10, each with its reason),
+corners and placement. Against R8:
+
+- closed: the VDD-VSS short (routing and lvs), parasitics on every one of
+  49,167 loaded nets, power (26.87 mW on ``+test=workload`` at SS, 17.46 mW
+  of it in the macros), IR drop (0.41% on VDD, 0.42% on VSS, at most 0.5%),
+  electrical (worst slew 297 ps against 320, the ``scan_en`` tree included),
+  the store branch's clock slew;
+- still open: setup -6.4 ps on 10 endpoints, ``s_tvalid`` into
+  ``u_frame/lat_neg_start``; clock slew 62.9 ps at TT on one pin
+  (``spare_01_04_1_flop/CLK``);
+- new: 848 V4.S.1-2-3 markers, at every crossing of an M4 strap with an M5
+  strap. Centred on rails of their own net, the straps now carry both the
+  strap grid's via array and the rail grid's via stack at the same place. 64
+  V1.S.3 markers remain from the router;
+- record: the exceptions (8 to 10), their endpoints and the wire length moved,
+  and power was measured for the first time, so the figures were recorded
+  again with ``--record``.
+
+The own checks on the routed partition: SLVT 16.8% of 50,361 cells,
+utilization 55.1%, spares 3.39% of cell area in 194 groups covering all 40
+tiles, every flop on a chain and the scan ports' structure proved (0 faults),
+the B0 hooks present, and the scan shift simulation passing on all four
+chains (857 or 858 flops each) of the routed netlist. Clock latency and skew
+(``scripts/clock_report.tcl``, the views' SPEF):
+
+.. code-block:: text
+
+    clock  corner    sinks    min_ps   mean_ps    max_ps   skew_ps
+    clk    SS         3428     203.7     229.7     263.7      60.0
+    clk    FF         3428     120.1     136.8     169.3      49.2

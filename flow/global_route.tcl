@@ -47,7 +47,11 @@ read_constraints func
 # fan-out come first: on the placement estimate the scan_en tree looked clean,
 # and after routing 242 of its pins had 0.81 ns of slew against 0.32 (R8).
 global_route -start_incremental
-repair_design -verbose
+if {![info exists route_skip_repair_design]} {
+    repair_design -verbose
+} else {
+    puts "global route: no electrical repair here, because $route_skip_repair_design"
+}
 repair_timing -setup -verbose
 repair_hold
 detailed_placement

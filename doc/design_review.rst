@@ -182,3 +182,37 @@ read them yet.
        ``scan_out`` port is driven by a QN or a partition ``scan_out`` pin.
        It failed on a copy with one flop's D moved onto a ``scan_in`` net.
      - Clock-tree run R9
+   * - R10-1
+     - Centred on rails of their own net to clear the R8 short, the
+       partition's M4 straps now carry both the strap grid's V4 array and
+       the rail grid's via stack at every crossing with an M5 strap: 848
+       V4.S.1-2-3 markers in the partition's sign-off run.
+     - high
+     - Open. The strap grid's M4-to-M5 connection is to go, leaving one via
+       array a crossing (the rail grid's stack lands on the strap's own
+       net); pdngen's handling of straps without a connection of their own
+       is to be checked first. Needs a partition run from the power grid.
+     - Partition sign-off run R10
+   * - R10-2
+     - The top's global route on fifty extra iterations had not ended after
+       50 minutes, and the electrical repair inside its incremental route
+       reroutes the congested design for every repeater.
+     - high
+     - Made in the flow, not yet run through: ten extra iterations with the
+       remaining overflow counted (the R10 trial then routed in detail to
+       one violation), and no electrical repair inside the incremental route
+       at the top. The top's detailed route, views and GDS on the R10 views
+       are the next run.
+     - Top runs of R10
+   * - R10-3
+     - The s_* input paths into the partition's S0 registers are 6.4 ps
+       short at SS even with their registers 24 ps after the mean clock
+       arrival; the input budget leaves 0.30 ns inside, and the derates on
+       launch-late against capture-early clocks take about 25 ps of it.
+     - medium
+     - Open. Candidates: load the latched context registers that S0 does
+       not read at the start beat (``sym_mu``, the gains, ``lat_num_ant``)
+       from the registered context, after checking the trailing beats of
+       the previous symbol, or move budget from the top's side once the
+       routed flat timing shows its margin.
+     - Partition sign-off run R10

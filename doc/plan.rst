@@ -656,11 +656,14 @@ RTL freeze
 
 The RTL is frozen at commit ``7094bac``, the last commit that changed
 ``rtl/``. From here on an RTL change needs a reason from a report, a review
-or a failing test, written in its commit message. One such change is already
-known to be due. The start-of-symbol context latch takes ``s_tvalid`` in the
-cycle it arrives and misses setup by 16.6 ps at SS after routing (R8), so it
-needs a register ahead of it.
+or a failing test, written in its commit message. The first such change is
+``cd787f8``: the start-of-symbol context registers took ``s_tvalid`` as the
+load enable of 62 flops and missed setup by 16.6 ps at SS after routing (R8).
+The sequence states are now sampled every beat and held at the registered
+start beat, with the same values in the same cycles; the bench, coverage and
+mutants pass on it.
 
-The partition outline at 53% utilisation is 137.16 x 114.75 um (core 135.00 x
-112.59 um), and the die is 592.65 x 249.75 um, 2.37:1. Both come from the
-floorplan stages of R8 and R9.
+The partition outline at 53% utilisation is 137.65 x 115.29 um (core 135.49 x
+113.13 um), and the die is 594.59 x 250.83 um, 2.37:1, from the floorplan
+stages of R10 (R8 and R9, before that change, had 137.16 x 114.75 um and
+592.65 x 249.75 um).

@@ -190,6 +190,46 @@ not measured before those stages, and the table says so.
      - not run
      - 
      - ``r9_top_clock_tree.rst``
+   * - R10
+     - top trial, R8 views
+     - detailed route (10 extra global-route iterations, 429 overflow left)
+     - 
+     - 
+     - not run
+     - 7,960 first pass, 429 after 10 iterations
+     - 1 router violation (M3 spacing at ``u_part0``'s corner)
+     - 
+     - ``r10_second_pass.rst``
+   * - R10
+     - partition
+     - clock tree (23 port delay buffers)
+     - -6.1
+     - -26.1
+     - +8.3 (FF)
+     - not run
+     - not run
+     - 6,187.5
+     - ``r10_second_pass.rst``
+   * - R10
+     - partition
+     - sign-off of the routed partition
+     - -6.4 (10 endpoints)
+     - -24.8
+     - +1.7 (FF)
+     - 0
+     - 0 router violations; deck: 848 V4.S.1-2-3, 64 V1.S.3
+     - 6,259.2, 55.1% utilisation
+     - ``r10_second_pass.rst``
+   * - R10
+     - top, R10 views
+     - clock tree; global route stopped twice
+     - -89.8 (far stream inputs)
+     - -1,764.1
+     - +10.0 (FF)
+     - not finished
+     - not run
+     - 2,169.6
+     - ``r10_second_pass.rst``
 
 ``make ci`` on a clean clone of commit ``0f3d044`` (2026-12-22,
 16:56 to 17:16 UTC, 19.5 minutes) reproduced R5 and R6b exactly: partition
@@ -216,4 +256,5 @@ brown.
 
 R8 and R9 add ``rim_partition.9_route.png`` (the routed partition, fillers
 left out) and ``rim_top.7_cts.png`` (the top after its clock tree), drawn
-the same way.
+the same way. R10 redraws both from its own databases: bus stage 1 now
+stands in both halves of the central channel.

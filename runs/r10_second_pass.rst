@@ -119,3 +119,71 @@ chains (857 or 858 flops each) of the routed netlist. Clock latency and skew
     clock  corner    sinks    min_ps   mean_ps    max_ps   skew_ps
     clk    SS         3428     203.7     229.7     263.7      60.0
     clk    FF         3428     120.1     136.8     169.3      49.2
+
+Top
+---
+
+Trial on the R8 views
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's new floorplan was first run on the R8 partition views, stages
+invoked by hand in a folder of their own. Global route's first pass
+overflowed by 7,960 (7,339 on M6, 4,768 of it in the north row), against
+10,129 in R9; most overflowed edges had a capacity of 3 or 0. Measured in
+scratch sessions, the global router counts 1.79 million M6 resources with the
+partitions in place, 2.06 million with the M6 straps taken out, and 3.56
+million with the partitions taken out, straps included: it gives M6 about
+half its tracks over a partition, which the abstracts do not explain (they
+block M1 to M5 only). Ten extra iterations (6.5 minutes) took the overflow to
+429 (65 on M6), and the detailed router, on the guides of that route,
+finished in 3,258 s on 6 threads with one violation (an M3 spacing at
+``u_part0``'s corner). That trial is the reason the top's global route may
+end with overflow (``route_overflow_reason`` in its setup), after ten extra
+iterations.
+
+On the R10 views
+~~~~~~~~~~~~~~~~
+
+``make signoff`` in the clean clone took the top from its sources through the
+clock tree on the R10 partition views (top stages at ``f52045b``). With fifty
+extra iterations its global route had not ended after 50 minutes and was
+stopped. Run again by hand with ten iterations, the stage stalled in the
+electrical repair inside the incremental route: a stack sample showed every
+repeater rerouting its nets through the maze router. That repair is now left
+out at the top (``c665696``), whose nets were repaired after the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, TNS at SS (ps)
+     - Hold at FF (ps)
+     - Other
+   * - Detailed placement
+     - -18.1, -34.9
+     - not run
+     - scan chains 32 to 34 on ``clk`` (730, 730, 731), 35 on ``hclk``
+       (368)
+   * - Clock tree
+     - -89.8, -1,764.1
+     - +10.0
+     - 6 balance buffers, partitions' registers at 492.0 ps and the top's
+       at 492.3 ps; 10 gated-branch buffers; 2,112 hold buffers; cell area
+       +12.1%
+
+The worst setup paths after the tree are the far columns' stream inputs,
+``fft_tdata`` into ``u_part7/s_tdata`` (-89.8 ps) on estimated wires, the
+input enable of bus stage 0's clock gate (-81.0 ps), and ``s_tready`` out to
+``fft_tready[7]`` and ``[3]`` (-22.4 ps). The scan ports no longer appear.
+Own checks on the clock-tree database: SLVT 7.5% of 14,694 cells, 140 spare
+groups at 7.06% of cell area covering all 140 tiles, every flop on a chain
+and the scan ports' structure proved, the control units within 75 um of the
+central crossing. Clock latency and skew, wires estimated:
+
+.. code-block:: text
+
+    clock  corner    sinks    min_ps   mean_ps    max_ps   skew_ps
+    clk    SS         2191     463.1     511.4     651.4     188.3
+    clk    FF         2191     271.8     304.3     428.4     156.6
+    hclk   SS          368     244.1     259.8     302.7      58.6
+    hclk   FF          368     143.6     157.1     192.5      48.9

@@ -38,10 +38,11 @@ set route_overflow_reason "the global router counts half of M6's tracks over the
 # Ten extra iterations took the R10 trial from 7,960 to 429 overflowed edges in
 # 6.5 minutes; fifty had not ended after 50 minutes.
 set route_iterations 10
-# Inside the incremental route, every repeater that repair_design adds routes
-# its nets again through the maze router of the congested top: the repair had
-# not ended after 30 minutes (R10). The top's nets were repaired after the tree.
-set route_skip_repair_design "each repeater reroutes the congested top (R10)"
+# Inside the incremental route, every repeater or resized cell routes its nets
+# again through the maze router of the congested top: electrical repair had
+# not ended after 30 minutes, and setup repair after 20 (stack samples, R10).
+# The top is repaired after the tree, and by ECO on its routed database.
+set route_skip_repair "each repair move reroutes the congested top through the maze router (R10)"
 
 # CONSTRAINTS
 set unstitched_ports {}

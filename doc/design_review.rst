@@ -216,3 +216,13 @@ read them yet.
        the previous symbol, or move budget from the top's side once the
        routed flat timing shows its margin.
      - Partition sign-off run R10
+   * - R10-4
+     - On global-route parasitics the top's cross-die stream paths miss by
+       up to 451 ps (``u_part4`` to ``cmp_tdata``): the channel repeaters
+       that placement left are too far apart for the routed wires, and
+       repair inside the incremental route is too slow to run at the top.
+     - high
+     - Open. Repeaters in every channel on each stream net, placed by the
+       flow at fixed points, and a repair round on the routed database (ECO)
+       instead of inside the global route.
+     - Top global route, R10

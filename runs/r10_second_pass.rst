@@ -170,6 +170,10 @@ out at the top (``c665696``), whose nets were repaired after the tree.
      - 6 balance buffers, partitions' registers at 492.0 ps and the top's
        at 492.3 ps; 10 gated-branch buffers; 2,112 hold buffers; cell area
        +12.1%
+   * - Global route (by hand, ``96f2723``, no repair)
+     - -451.2, -164,620.0
+     - -51.7
+     - 386 overflowed edges left after ten extra iterations; 501 s
 
 The worst setup paths after the tree are the far columns' stream inputs,
 ``fft_tdata`` into ``u_part7/s_tdata`` (-89.8 ps) on estimated wires, the
@@ -187,3 +191,15 @@ central crossing. Clock latency and skew, wires estimated:
     clk    FF         2191     271.8     304.3     428.4     156.6
     hclk   SS          368     244.1     259.8     302.7      58.6
     hclk   FF          368     143.6     157.1     192.5      48.9
+
+The global route stage on ``96f2723`` (run by hand with the Makefile's stage
+command, 8 threads) routed with 386 overflowed edges left and no repair. On
+the global-route parasitics the worst paths are the stream outputs of the
+west partitions to the east edge: ``u_part4/m_tdata[26]`` to
+``cmp_tdata[154]`` takes 889 ps from the partition pin through four buffers
+over three partitions (two of them 261 and 315 ps each), against a required
+time of 1,124 ps counted from the mean clock arrival (604 ps on the routed
+clock nets, 511 ps on the tree's estimate). The repeaters that placement put
+in the channels are too far apart for the wires the router draws. The
+detailed route of that database was started and had not ended when this
+record was written.

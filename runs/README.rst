@@ -243,6 +243,12 @@ also running both levels' sign-off at the time, which explains the longer
 run. A second clean clone, of ``e76befb`` on an otherwise idle machine
 (22:43 to 23:01 UTC), passed in 18.0 minutes.
 
+``.ci/run`` on clean clones in R10: ``5b437b1`` (2026-12-23, 01:38 to 02:01
+UTC, 23.0 minutes, rc 0) and ``e9b78ab`` (03:43 to 04:10 UTC, 26.7 minutes,
+rc 0), both beside the partition's and the top's flow runs. An earlier clone,
+of ``f52045b``, failed in the floorplan check (62 of the seed generator's
+registers beyond 60 um of the central crossing), which led to the 75 um reach.
+
 Other decisive runs: the reference model's trials of the delay loop
 (``r0_delay_loop.rst``) and the first mutant runs (``r4_mutants.rst``).
 

@@ -245,7 +245,9 @@ run. A second clean clone, of ``e76befb`` on an otherwise idle machine
 
 ``.ci/run`` on clean clones in R10: ``5b437b1`` (2026-12-23, 01:38 to 02:01
 UTC, 23.0 minutes, rc 0) and ``e9b78ab`` (03:43 to 04:10 UTC, 26.7 minutes,
-rc 0), both beside the partition's and the top's flow runs. An earlier clone,
+rc 0), both beside the partition's and the top's flow runs, and
+``29232c2`` (04:13 to 04:40 UTC, 26.9 minutes, rc 0) beside the top's
+detailed route. An earlier clone,
 of ``f52045b``, failed in the floorplan check (62 of the seed generator's
 registers beyond 60 um of the central crossing), which led to the 75 um reach.
 

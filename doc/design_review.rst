@@ -198,11 +198,11 @@ read them yet.
        50 minutes, and the electrical repair inside its incremental route
        reroutes the congested design for every repeater.
      - high
-     - Made in the flow, not yet run through: ten extra iterations with the
-       remaining overflow counted (the R10 trial then routed in detail to
-       one violation), and no electrical repair inside the incremental route
-       at the top. The top's detailed route, views and GDS on the R10 views
-       are the next run.
+     - Made in the flow: ten extra iterations with the remaining overflow
+       counted, and no repair inside the incremental route at the top. On
+       the R10 views the route left 386 overflowed edges and the detailed
+       router finished with 0 violations in 2,027 s. Timing repair moves to
+       an ECO on the routed database (R10-4).
      - Top runs of R10
    * - R10-3
      - The s_* input paths into the partition's S0 registers are 6.4 ps

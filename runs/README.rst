@@ -230,6 +230,16 @@ not measured before those stages, and the table says so.
      - not run
      - 2,169.6
      - ``r10_second_pass.rst``
+   * - R10
+     - top, R10 views
+     - detailed route (global route without repair)
+     - -451.2 at global route
+     - -164,620.0 at global route
+     - -51.7 (FF) at global route
+     - 386 left after 10 iterations
+     - 0 router violations, 0 antenna; no GDS yet
+     - 
+     - ``r10_second_pass.rst``
 
 ``make ci`` on a clean clone of commit ``0f3d044`` (2026-12-22,
 16:56 to 17:16 UTC, 19.5 minutes) reproduced R5 and R6b exactly: partition

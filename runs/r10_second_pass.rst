@@ -174,6 +174,10 @@ out at the top (``c665696``), whose nets were repaired after the tree.
      - -451.2, -164,620.0
      - -51.7
      - 386 overflowed edges left after ten extra iterations; 501 s
+   * - Detailed route (by hand, ``96f2723``)
+     - not timed
+     - not timed
+     - 0 router violations, 0 antenna violations, 2,027 s
 
 The worst setup paths after the tree are the far columns' stream inputs,
 ``fft_tdata`` into ``u_part7/s_tdata`` (-89.8 ps) on estimated wires, the
@@ -201,5 +205,9 @@ over three partitions (two of them 261 and 315 ps each), against a required
 time of 1,124 ps counted from the mean clock arrival (604 ps on the routed
 clock nets, 511 ps on the tree's estimate). The repeaters that placement put
 in the channels are too far apart for the wires the router draws. The
-detailed route of that database was started and had not ended when this
-record was written.
+detailed route of that database (``flow/detail_route.tcl`` by hand, 8
+threads) ended with 0 router violations and 0 antenna violations in 2,027 s
+(8,262 violations after the first pass, 1 from the eighth iteration on, 0 at
+the end). The top's views, GDS and sign-off run on it were not made in this
+stop, and its timing was not repaired: the routed top still carries the
+-451.2 ps and -51.7 ps of its global route stage.

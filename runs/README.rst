@@ -237,7 +237,7 @@ not measured before those stages, and the table says so.
      - -164,620.0 at global route
      - -51.7 (FF) at global route
      - 386 left after 10 iterations
-     - 0 router violations, 0 antenna; no GDS yet
+     - 0 router violations, 0 antenna; GDS written, deck not run
      - 
      - ``r10_second_pass.rst``
 

@@ -208,6 +208,8 @@ in the channels are too far apart for the wires the router draws. The
 detailed route of that database (``flow/detail_route.tcl`` by hand, 8
 threads) ended with 0 router violations and 0 antenna violations in 2,027 s
 (8,262 violations after the first pass, 1 from the eighth iteration on, 0 at
-the end). The top's views, GDS and sign-off run on it were not made in this
-stop, and its timing was not repaired: the routed top still carries the
--451.2 ps and -51.7 ps of its global route stage.
+the end). Its views (one corner a session) and its GDS, with the partitions' layout
+merged in and no orphan cell, followed with ``flow/views.tcl`` and
+``flow/gds.sh`` by hand. Its sign-off run was not made in this stop, and its
+timing was not repaired: the routed top still carries the -451.2 ps and
+-51.7 ps of its global route stage.

@@ -26,7 +26,7 @@ VIEWS     := $(if $(filter rim_top,$(BLOCK)),$(ABSTRACT) $(PART)/reports/scan_ch
 MACRO_GDS := $(if $(filter rim_top,$(BLOCK)),$(PART)/final/rim_partition.lef $(PART)/final/rim_partition.gds)
 
 signoff_targets := signoff signoff-run signoff-partition signoff-top top-final own-checks
-.PHONY: $(signoff_targets) all synth floorplan pdn gpl spares scan place abstract cts grt route views gds final part-final ci ci-mutants ci-layout ci-flow early checks pictures clean FORCE
+.PHONY: $(signoff_targets) all synth floorplan pdn gpl spares scan place abstract cts grt route eco views gds final part-final ci ci-mutants ci-layout ci-flow early checks pictures clean FORCE
 all: place
 
 synth:     $(BUILD)/1_synth.v
@@ -80,18 +80,22 @@ $(eval $(call stage,6_dpl,5_scan.odb,detail_place))
 $(eval $(call stage,7_cts,6_dpl.odb,cts))
 $(eval $(call stage,8_grt,7_cts.odb,global_route))
 $(eval $(call stage,9_route,8_grt.odb,detail_route))
+$(eval $(call stage,10_eco,9_route.odb,eco))
 
 cts:   $(BUILD)/7_cts.odb
 grt:   $(BUILD)/8_grt.odb
 route: $(BUILD)/9_route.odb
+eco:   $(BUILD)/10_eco.odb
 
 # HAND-OFF VIEWS
-# Liberty, SPEF and the abstract from the routed database, one corner a session,
-# then the GDS with the cells' and the partitions' layouts merged in.
-FINAL := $(BUILD)/final
+# Liberty, SPEF and the abstract from the routed database after its ECO, one
+# corner a session, then the GDS with the cells' and the partitions' layouts
+# merged in.
+FINAL  := $(BUILD)/final
+ROUTED := 10_eco
 
-$(FINAL)/views.sig: $(BUILD)/9_route.odb FORCE
-	@$(STAMP) $@ $(BUILD)/9_route.odb flow/views.tcl $(STAGE_SETUP) "$(TOOLS)"
+$(FINAL)/views.sig: $(BUILD)/$(ROUTED).odb FORCE
+	@$(STAMP) $@ $(BUILD)/$(ROUTED).odb flow/views.tcl $(STAGE_SETUP) "$(TOOLS)"
 
 $(FINAL)/$(BLOCK)_SS.lib: $(FINAL)/views.sig
 	for corner in SS TT FF; do \
@@ -102,8 +106,8 @@ $(FINAL)/$(BLOCK)_SS.lib: $(FINAL)/views.sig
 
 $(FINAL)/$(BLOCK).lef $(FINAL)/$(BLOCK)_TT.lib $(FINAL)/$(BLOCK)_FF.lib $(FINAL)/$(BLOCK).v: $(FINAL)/$(BLOCK)_SS.lib ;
 
-$(FINAL)/gds.sig: $(BUILD)/9_route.odb $(MACRO_GDS) FORCE
-	@$(STAMP) $@ $(BUILD)/9_route.odb $(MACRO_GDS) flow/gds.sh
+$(FINAL)/gds.sig: $(BUILD)/$(ROUTED).odb $(MACRO_GDS) FORCE
+	@$(STAMP) $@ $(BUILD)/$(ROUTED).odb $(MACRO_GDS) flow/gds.sh
 
 $(FINAL)/$(BLOCK).gds: $(FINAL)/gds.sig
 	flow/gds.sh $(BLOCK) $(BUILD) $(MACRO_GDS)
@@ -237,11 +241,11 @@ own-checks:
 	@failed=0; \
 	for level in rim_partition rim_top; do \
 	    for check in $(OWN_CHECKS); do \
-	        LEVEL=$$level ODB=build/$$level/9_route.odb openroad -no_init -no_splash -exit scripts/$$check.tcl \
+	        LEVEL=$$level ODB=build/$$level/$(ROUTED).odb openroad -no_init -no_splash -exit scripts/$$check.tcl \
 	            > build/$$level/reports/$$check.routed.log 2>&1 || failed=1; \
 	        tail -n 2 build/$$level/reports/$$check.routed.log | sed "s/^/$$level $$check: /"; \
 	    done; \
-	    LEVEL=$$level openroad -no_init -no_splash -exit scripts/clock_report.tcl \
+	    LEVEL=$$level STAGE=$(ROUTED) openroad -no_init -no_splash -exit scripts/clock_report.tcl \
 	        > build/$$level/reports/clock_report.log 2>&1 || failed=1; \
 	    grep -E '^(clk|hclk) ' build/$$level/reports/clock_report.log | sed "s/^/$$level clock: /"; \
 	    tb/scan_shift.sh $$level > build/$$level/reports/scan_shift.log 2>&1 || failed=1; \

@@ -21,7 +21,7 @@ while [ $# -ge 2 ]; do
   gds="$gds $(realpath "$2")"
   shift 2
 done
-for file in $lefs $gds "$build/9_route.def"; do
+for file in $lefs $gds "$build/10_eco.def"; do
   test -f "$file" || { echo "gds: $file missing"; exit 1; }
 done
 
@@ -33,7 +33,7 @@ $PYTHON_EXE "$FLOW_HOME/util/generate_klayout_tech.py" --template "$kit/KLayout/
 
 # MERGE
 # The estimate SRAMs have a LEF and no layout, so their cells stay empty.
-GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name="$block" -rd in_def="$build/9_route.def" \
+GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name="$block" -rd in_def="$build/10_eco.def" \
   -rd in_files="$gds" -rd seal_file="" -rd out_file="$out/$block.tmp.gds" \
   -rd tech_file="$out/klayout.lyt" -rd layer_map="" \
   -r "$FLOW_HOME/util/def2stream.py" > "$build/logs/10_gds.log" 2>&1 || {

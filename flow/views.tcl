@@ -9,7 +9,7 @@ file mkdir $out
 set ::clock_tree_built 1
 set ::rim_abstract_view 1
 
-read_db $build_dir/9_route.odb
+read_db $build_dir/10_eco.odb
 read_timing_views [list $corner]
 
 # PARASITICS

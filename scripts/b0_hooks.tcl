@@ -1,5 +1,5 @@
 set level $::env(LEVEL)
-set database [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/$level/9_route.odb"}]
+set database [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/$level/10_eco.odb"}]
 
 read_db $database
 set block [ord::get_db_block]

@@ -1,5 +1,5 @@
 set level $::env(LEVEL)
-set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "9_route"}]
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "10_eco"}]
 set ::env(BLOCK) $level
 set ::env(BUILD_DIR) build/$level
 source flow/lib.tcl
@@ -11,7 +11,7 @@ set ::clock_tree_built 1
 read_db $build_dir/$stage.odb
 read_timing_views
 set spef $build_dir/final/$design.SS.spef
-if {$stage eq "9_route" && [file exists $spef]} {
+if {$stage in {9_route 10_eco} && [file exists $spef]} {
     foreach corner {SS FF} {
         read_spef -corner $corner $build_dir/final/$design.$corner.spef
     }

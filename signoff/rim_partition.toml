@@ -3,7 +3,7 @@ design = "designs/rim_partition.json"
 
 [files]
 synth = "build/rim_partition/1_synth.v"
-odb = "build/rim_partition/9_route.odb"
+odb = "build/rim_partition/10_eco.odb"
 gds = "build/rim_partition/final/rim_partition.gds"
 
 [[mode]]

@@ -5,7 +5,7 @@ design = "design.json"
 # reads the placed abstract.
 [vars]
 partition_views = "final"
-top_stage = "9_route"
+top_stage = "10_eco"
 
 [files]
 synth = "build/rim_top/1_synth.v"

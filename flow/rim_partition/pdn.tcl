@@ -10,12 +10,15 @@ add_pdn_connect -grid core -layers {M1 M5}
 # Horizontal M4 straps tie the M5 straps together across the rows. They form a
 # second grid over the core, repeating the M5 straps, because pdngen reports the
 # M1 rails under M4 straps as unrepairable channels when both share one grid.
-# Each strap is centred on a rail of its own net, so that the first grid's
-# M1-to-M5 via stacks on the other net's rails stay clear of it. At an offset of
-# 1.83 um the VSS strap ended on a VDD rail and touched a via stack's M4 pad
-# there (a VDD-VSS short, R8).
+# Each strap lies midway between two rails (0.135 um from each), so that the
+# first grid's M1-to-M5 via stacks on the rails stay clear of it: 52 nm of M4
+# to their pads, 63 nm from its own V4 array to theirs. At an offset of 1.83 um
+# the VSS strap ended on a VDD rail and touched a via stack's M4 pad there (a
+# VDD-VSS short, R8); centred on rails of its own net (1.62 um), its V4 array
+# overlapped the stack's at every crossing and broke the V4 spacing rules (848
+# markers, R10).
 define_pdn_grid -name straps -voltage_domains CORE
-add_pdn_stripe -grid straps -layer M4 -width 0.12 -spacing 0.15 -pitch 10.8 -offset 1.62
+add_pdn_stripe -grid straps -layer M4 -width 0.12 -spacing 0.15 -pitch 10.8 -offset 1.755
 add_pdn_stripe -grid straps -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5
 add_pdn_connect -grid straps -layers {M4 M5}
 

@@ -1,0 +1,177 @@
+source [file join [file dirname [info script]] lib.tcl]
+
+# ECO ON THE ROUTED DATABASE
+# Timing is repaired on the parasitics extracted from the routed wires, the
+# new and resized cells are legalised with every other cell locked, and the
+# level is routed again. The top cannot be repaired inside its global route
+# (each move rerouted its congested channels through the maze router, R10), so
+# its repair comes here.
+set started [clock seconds]
+set ::clock_tree_built 1
+open_stage 9_route
+set_dont_use $dont_use_cells
+set area_before [cell_area_um2 cells]
+
+# PARASITICS
+# One set of extraction rules for every corner. The resizer estimates the nets
+# that it changes from placement; every other net keeps its extracted values.
+proc read_extracted {name} {
+    global kit_dir build_dir
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    write_spef $build_dir/reports/$name.spef
+    foreach corner {SS FF} {
+        read_spef -corner $corner $build_dir/reports/$name.spef
+    }
+}
+proc report_eco_timing {label} {
+    foreach {kind corner} {max SS min FF} {
+        set slack [worst_slack -$kind]
+        puts [format "eco %s: worst %s slack %.1f ps at %s" $label [expr {$kind eq "max" ? "setup" : "hold"}] $slack $corner]
+    }
+    report_tns -digits 1
+}
+# Fillers make room for the new cells and are placed again before routing.
+# Removing them comes ahead of the parasitics: a netlist change after the
+# estimate leaves nets waiting for it, and the resizer then stops (EST-0104).
+remove_fillers
+define_process_corner -ext_model_index 0 X
+estimate_parasitics -placement
+read_extracted 10_eco.before
+read_constraints func
+report_eco_timing before
+report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1
+
+# STATE BEFORE
+# Master, location and placement status of every instance, to find what the
+# repair changed.
+set db_block [ord::get_db_block]
+set before_insts {}
+foreach inst [$db_block getInsts] {
+    dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# REPAIR
+repair_design_all
+repair_timing -setup -verbose
+repair_hold
+report_eco_timing "after repair, changed nets estimated"
+
+# LEGALISATION
+# Cells that the repair left alone are locked, so that only new and resized
+# cells move; they take their former status back afterwards.
+set locked 0
+foreach inst [$db_block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_insts $name]} continue
+    lassign [dict get $before_insts $name] master location status
+    if {[[$inst getMaster] getName] eq $master && $status eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        incr locked
+    }
+}
+detailed_placement
+foreach inst [$db_block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_insts $name]} continue
+    lassign [dict get $before_insts $name] master location status
+    if {[$inst getPlacementStatus] ne $status} {
+        $inst setPlacementStatus $status
+    }
+}
+
+# CHANGED CELLS
+set added 0
+set resized 0
+set moved 0
+foreach inst [$db_block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_insts $name]} {
+        incr added
+        continue
+    }
+    lassign [dict get $before_insts $name] master location status
+    if {[[$inst getMaster] getName] ne $master} {
+        incr resized
+    } elseif {[$inst getLocation] ne $location} {
+        incr moved
+    }
+}
+set removed 0
+dict for {name info} $before_insts {
+    if {[$db_block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+puts [format "eco: %d cells added, %d resized, %d moved, %d removed; %d cells locked in legalisation" \
+    $added $resized $moved $removed $locked]
+
+# ROUTING AGAIN
+# Every signal net is routed again, globally and in detail, with the stage
+# settings of global routing. Kept wires did not serve: an incremental global
+# route stopped at the top on a net whose loaded route missed its pin
+# (GRT-0703), and the detailed router, which has no incremental mode here,
+# routed every net again over the kept wires (1.15 million violations in its
+# first pass on the partition, R11 trial).
+set unrouted 0
+foreach net [$db_block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+    }
+}
+puts "eco: wires of $unrouted nets removed"
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+if {[info exists route_adjustments]} {
+    dict for {layer share} $route_adjustments {
+        set_global_routing_layer_adjustment $layer $share
+    }
+}
+set overflow_args {}
+if {[info exists route_overflow_reason]} {
+    set overflow_args [list -allow_congestion -congestion_iterations $route_iterations]
+}
+global_route -congestion_report_file $build_dir/reports/10_eco.congestion.rpt -verbose {*}$overflow_args
+set congested 0
+if {[file exists $build_dir/reports/10_eco.congestion.rpt]} {
+    set handle [open $build_dir/reports/10_eco.congestion.rpt r]
+    set congested [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+}
+puts "global route: $congested congested gcell edges left"
+
+# FILL AND ROUTE
+set fillers {}
+foreach vt [concat $vt_list $extra_vts] {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_$vt_tag($vt)
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+detailed_route -output_drc $build_dir/reports/10_eco.drc.rpt -save_guide_updates -verbose 1
+set violations 0
+if {[file exists $build_dir/reports/10_eco.drc.rpt]} {
+    set handle [open $build_dir/reports/10_eco.drc.rpt r]
+    set violations [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+}
+puts "router violations: $violations"
+
+# CHECKS
+# Timing again on parasitics extracted from the new wires.
+check_antennas -report_file $build_dir/reports/10_eco.antenna.rpt
+check_supplies 1
+read_extracted 10_eco.after
+read_constraints func
+report_eco_timing after
+report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -corner FF -fields {slew cap fanout} -digits 1
+report_design_area
+set area [cell_area_um2 cells]
+puts [format "cell area %.1f um2, %+.2f%% over the routed database" $area [expr {100.0 * ($area / $area_before - 1)}]]
+puts "stage time [expr {[clock seconds] - $started}] s"
+save_stage 10_eco
+write_def $build_dir/10_eco.def
+write_verilog $build_dir/10_eco.v

@@ -46,19 +46,16 @@ read_constraints func
 # setup and hold are repaired again on the routed parasitics. Slew, load and
 # fan-out come first: on the placement estimate the scan_en tree looked clean,
 # and after routing 242 of its pins had 0.81 ns of slew against 0.32 (R8).
+# After the repair the whole level is routed again. The incremental route
+# that served before could end congested, since it makes no extra iterations
+# (the partition's did, R10), and it stopped the partition's stage in the
+# legalisation after the repair with an edge usage of 65535 (GRT-0229, R11).
 if {![info exists route_skip_repair]} {
-    global_route -start_incremental
     repair_design -verbose
     repair_timing -setup -verbose
     repair_hold
     detailed_placement
-    # The incremental route makes no extra iterations, and after the repair
-    # buffers it can end congested (the partition did, R10): the whole design
-    # is then routed again with them.
-    if {[catch {global_route -end_incremental -congestion_report_file $build_dir/reports/8_grt.congestion.rpt} message]} {
-        puts "global route: the incremental route ended congested ($message); routing again"
-        global_route -congestion_report_file $build_dir/reports/8_grt.congestion.rpt -verbose {*}$overflow_args
-    }
+    global_route -congestion_report_file $build_dir/reports/8_grt.congestion.rpt -verbose {*}$overflow_args
 } else {
     # A level whose route ends with overflow is repaired after the tree and
     # by ECO on its routed database instead.

@@ -160,9 +160,17 @@ if {[file exists $build_dir/reports/10_eco.drc.rpt]} {
 puts "router violations: $violations"
 
 # CHECKS
-# Timing again on parasitics extracted from the new wires.
+# The database is saved ahead of the extraction, which rewrites every wire in
+# order and drops the router's patches: saved after it, the R11 partition lost
+# its min-area and via-enclosure patches (12,401 routing and 14,154 V1.M2.EN.2
+# markers at sign-off).
 check_antennas -report_file $build_dir/reports/10_eco.antenna.rpt
 check_supplies 1
+save_stage 10_eco
+write_def $build_dir/10_eco.def
+write_verilog $build_dir/10_eco.v
+
+# Timing again on parasitics extracted from the new wires.
 read_extracted 10_eco.after
 read_constraints func
 report_eco_timing after
@@ -172,6 +180,3 @@ report_design_area
 set area [cell_area_um2 cells]
 puts [format "cell area %.1f um2, %+.2f%% over the routed database" $area [expr {100.0 * ($area / $area_before - 1)}]]
 puts "stage time [expr {[clock seconds] - $started}] s"
-save_stage 10_eco
-write_def $build_dir/10_eco.def
-write_verilog $build_dir/10_eco.v

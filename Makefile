@@ -252,7 +252,7 @@ own-checks:
 	    tail -n 1 build/$$level/reports/scan_shift.log | sed "s/^/$$level scan shift: /"; \
 	done; \
 	tb/four_state.sh > build/rim_top/reports/four_state.log 2>&1 || failed=1; \
-	tail -n 1 build/rim_top/reports/four_state.log | sed "s/^/four-state: /"; \
+	grep -E "^FOUR-STATE" build/rim_top/reports/four_state.log | sed "s/^/four-state: /"; \
 	sta -no_init -no_splash -exit scripts/flat_timing.tcl > build/rim_top/reports/flat_timing.log 2>&1 || failed=1; \
 	grep -q '^FLAT-TIMING MET' build/rim_top/reports/flat_timing.log || failed=1; \
 	grep '^FLAT-TIMING' build/rim_top/reports/flat_timing.log | sed "s/^/flat timing: /"; \

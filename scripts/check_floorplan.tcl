@@ -233,9 +233,14 @@ proc buffer_cell {inst} {
     return [string match BUF* [[$inst getMaster] getName]]
 }
 
+# The walk through buffers stops at this depth, which only a loop of buffers
+# could reach. Eight served before the ECO; after it, two of the top's own
+# chain inputs ran through 10 and 13 buffers (scan_in[33], scan_in[34], R11).
+set buffer_depth_limit 64
+
 proc scan_in_loads {net port depth} {
-    if {$depth > 8} {
-        fault scan-ports "$port: more than 8 buffers deep"
+    if {$depth > $::buffer_depth_limit} {
+        fault scan-ports "$port: more than $::buffer_depth_limit buffers deep"
         return 0
     }
     set loads 0
@@ -263,8 +268,8 @@ proc scan_in_loads {net port depth} {
 }
 
 proc scan_out_driver {net port depth} {
-    if {$depth > 8} {
-        fault scan-ports "$port: more than 8 buffers deep"
+    if {$depth > $::buffer_depth_limit} {
+        fault scan-ports "$port: more than $::buffer_depth_limit buffers deep"
         return
     }
     set drivers {}

@@ -43,6 +43,13 @@ modes = ["func"]
 reason = "each partition synchronizes rst_n with its own rim_reset_sync, which its own level signs off"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_in*"]
+to = ["u_part*.scan_in*"]
+modes = ["func"]
+reason = "the scan ports carry no functional data: func gives them a setup false path, and the floorplan check proves on each database that every load of a scan_in port, through buffers, is a scan flop's SI pin or a partition's scan_in pin"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]

@@ -245,9 +245,11 @@ own-checks:
 	            > build/$$level/reports/$$check.routed.log 2>&1 || failed=1; \
 	        tail -n 2 build/$$level/reports/$$check.routed.log | sed "s/^/$$level $$check: /"; \
 	    done; \
-	    LEVEL=$$level STAGE=$(ROUTED) openroad -no_init -no_splash -exit scripts/clock_report.tcl \
+	    LEVEL=$$level STAGE=$(ROUTED) PARTITION_VIEW_DIR=$(abspath $(PART))/final \
+	        openroad -no_init -no_splash -exit scripts/clock_report.tcl \
 	        > build/$$level/reports/clock_report.log 2>&1 || failed=1; \
-	    grep -E '^(clk|hclk) ' build/$$level/reports/clock_report.log | sed "s/^/$$level clock: /"; \
+	    grep -E '^(clk|hclk) ' build/$$level/reports/clock_report.log | sed "s/^/$$level clock: /" \
+	        || tail -n 1 build/$$level/reports/clock_report.log | sed "s/^/$$level clock: /"; \
 	    tb/scan_shift.sh $$level > build/$$level/reports/scan_shift.log 2>&1 || failed=1; \
 	    tail -n 1 build/$$level/reports/scan_shift.log | sed "s/^/$$level scan shift: /"; \
 	done; \

@@ -184,45 +184,78 @@ read them yet.
      - Clock-tree run R9
    * - R10-1
      - Centred on rails of their own net to clear the R8 short, the
-       partition's M4 straps now carry both the strap grid's V4 array and
+       partition's M4 straps carried both the strap grid's V4 array and
        the rail grid's via stack at every crossing with an M5 strap: 848
        V4.S.1-2-3 markers in the partition's sign-off run.
      - high
-     - Open. The strap grid's M4-to-M5 connection is to go, leaving one via
-       array a crossing (the rail grid's stack lands on the strap's own
-       net); pdngen's handling of straps without a connection of their own
-       is to be checked first. Needs a partition run from the power grid.
-     - Partition sign-off run R10
+     - Made: each strap lies midway between two rails, 52 nm of M4 from the
+       rail stacks' pads. The strap grid cannot drop its own M4-to-M5
+       connection, since pdngen then draws no strap at all (PDN-0232). On
+       the power-grid database the via arrays went from 833 overlapping
+       pairs to none; at sign-off no V4 marker is left.
+     - Partition sign-off run R11
    * - R10-2
      - The top's global route on fifty extra iterations had not ended after
        50 minutes, and the electrical repair inside its incremental route
        reroutes the congested design for every repeater.
      - high
      - Made in the flow: ten extra iterations with the remaining overflow
-       counted, and no repair inside the incremental route at the top. On
-       the R10 views the route left 386 overflowed edges and the detailed
-       router finished with 0 violations in 2,027 s. Timing repair moves to
-       an ECO on the routed database (R10-4).
-     - Top runs of R10
+       counted, no repair inside the top's global route, and a repair round
+       on the routed database (ECO stage) at both levels. Kept wires did not
+       serve there: an incremental global route stopped at the top on a
+       loaded route that missed its pin (GRT-0703), and the detailed router
+       routed every net again over them (1.15 million violations in its
+       first pass). The ECO therefore routes the level again. At the top it
+       took setup from -580.2 to -317.6 ps and hold from -50.5 to -34.5 ps
+       on extracted wires (R11).
+     - Top and partition runs of R11
    * - R10-3
      - The s_* input paths into the partition's S0 registers are 6.4 ps
        short at SS even with their registers 24 ps after the mean clock
        arrival; the input budget leaves 0.30 ns inside, and the derates on
        launch-late against capture-early clocks take about 25 ps of it.
      - medium
-     - Open. Candidates: load the latched context registers that S0 does
-       not read at the start beat (``sym_mu``, the gains, ``lat_num_ant``)
-       from the registered context, after checking the trailing beats of
-       the previous symbol, or move budget from the top's side once the
-       routed flat timing shows its margin.
-     - Partition sign-off run R10
+     - Closed by the ECO's repair on extracted wires: +2.4 ps at SS in the
+       partition's sign-off run, the s_tvalid path still the worst. The
+       margin is thin; moving the latched context registers off the start
+       beat stays the fix if a later change eats it.
+     - Partition sign-off run R11
    * - R10-4
-     - On global-route parasitics the top's cross-die stream paths miss by
-       up to 451 ps (``u_part4`` to ``cmp_tdata``): the channel repeaters
-       that placement left are too far apart for the routed wires, and
-       repair inside the incremental route is too slow to run at the top.
+     - The top's cross-die stream paths miss by hundreds of picoseconds
+       (``u_part4`` to ``cmp_tdata``): on the routed top each span between
+       repeaters is 40 to 55 fF of wire at 175 to 310 ps, far more than the
+       straight distance over a partition gives.
      - high
-     - Open. Repeaters in every channel on each stream net, placed by the
-       flow at fixed points, and a repair round on the routed database (ECO)
-       instead of inside the global route.
-     - Top global route, R10
+     - Open. Cause found in R11: the global router gives M6, the only
+       horizontal layer over a partition, half its resources there (1.81
+       million over the die; 3.60 million with the partitions taken out,
+       2.17 million with the top's power grid taken out instead), and it
+       sends the long nets around the partitions on M2 through the die
+       margin and the spine (a repeater-to-repeater guide in R11's trial:
+       M1 to M3 only, up to the north margin and back). Repeaters fixed in
+       every channel before placement (948, BUFx12f) made it worse in a
+       trial: -630.7 ps at global route against -451.2 ps, 555 congested
+       edges against 386. Next: keep the stream and bus nets on M6 and M7
+       over the partitions (layer range or guides of their own), then the
+       repeaters.
+     - Top global route and ECO, R11
+   * - R11-1
+     - The parasitic extraction rewrites every wire of the database in order
+       and drops the detailed router's patches. The partition's ECO
+       database, saved after its closing extraction, showed 12,401 routing
+       markers (min area, corner spacing) and 14,154 V1.M2.EN.2 at sign-off
+       while its router had ended with none.
+     - high
+     - Made: the ECO stage saves its database and its DEF before the
+       extraction; every other stage extracts only in sessions that save
+       nothing. The rerun showed no routing marker.
+     - Partition sign-off runs of R11
+   * - R11-2
+     - Legalisation after the partition's repair, inside an incremental
+       global route, stopped the stage with an edge usage of 65535
+       (GRT-0229).
+     - medium
+     - Made: the repair runs on global-route parasitics outside incremental
+       routing, then the level is legalised and routed again (0 congested
+       edges, 698 s).
+     - Partition global route, R11

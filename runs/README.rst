@@ -240,6 +240,36 @@ not measured before those stages, and the table says so.
      - 0 router violations, 0 antenna; GDS written, deck not run
      - 
      - ``r10_second_pass.rst``
+   * - R11
+     - partition
+     - sign-off of the ECO database (``make signoff``)
+     - +2.4
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0 router violations; deck: 72 V1.S.3
+     - 6,271.6, 55.2% utilisation
+     - ``r11_first_full_pass.rst``
+   * - R11
+     - top, R11 views
+     - sign-off of the ECO database (``make signoff``)
+     - -316.1 (stream outputs), -292.4 (stream inputs)
+     - -9,423 (outputs), -7,390 (inputs)
+     - -34.5 (FF)
+     - 375 left after the ECO's route
+     - 0 router violations; deck: 316 V1.S.3; LVS passes
+     - 2,585.1
+     - ``r11_first_full_pass.rst``
+   * - R11
+     - both levels, flat
+     - routed netlists and sign-off's SPEF
+     - -481.7
+     - 
+     - -34.5 (FF)
+     - 
+     - 
+     - 
+     - ``r11_first_full_pass.rst``
 
 ``make ci`` on a clean clone of commit ``0f3d044`` (2026-12-22,
 16:56 to 17:16 UTC, 19.5 minutes) reproduced R5 and R6b exactly: partition
@@ -276,3 +306,6 @@ R8 and R9 add ``rim_partition.9_route.png`` (the routed partition, fillers
 left out) and ``rim_top.7_cts.png`` (the top after its clock tree), drawn
 the same way. R10 redraws both from its own databases: bus stage 1 now
 stands in both halves of the central channel.
+
+R11 adds ``rim_partition.10_eco.png`` and ``rim_top.10_eco.png``, both levels
+after their ECO, drawn the same way.

@@ -196,9 +196,13 @@ proc buffer_block_ports {} {
         if {![llength $loads]} continue
         if {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getMaster] eq [[ord::get_db] findMaster $buffer]} continue
         set box [$term getBBox]
+        # Names without brackets: insert_buffer appends a number, and the
+        # timer did not match the escaped brackets of ahb_hwdata[2]_buffered10017
+        # in the extracted parasitics (536 top nets, R11).
+        set tag [string map {[ _ ] {}} $name]
         insert_buffer -buffer_cell $buffer -net [get_nets $name] \
             -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]] \
-            -buffer_name ${name}_port_buffer -net_name ${name}_buffered
+            -buffer_name ${tag}_port_buffer -net_name ${tag}_buffered
     }
 }
 

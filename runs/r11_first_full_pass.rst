@@ -196,6 +196,12 @@ exceptions. Failed or open:
    * - levels, record
      - the partition's run was FAIL; the top's figures were not recorded
 
+Both runs again with the R11 pending rows and ``--record`` (``205e1a7``,
+same databases): the partition SIGNOFF OPEN, 25 passed, DRC open; the top
+SIGNOFF OPEN, 20 passed, open power, IR, DRC, parasitics, slack, clocks,
+electrical and levels, the scan crossings listed and passing. Both levels'
+figures are in ``runs/signoff.csv``.
+
 Own checks on the routed databases
 ----------------------------------
 

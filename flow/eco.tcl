@@ -8,6 +8,14 @@ source [file join [file dirname [info script]] lib.tcl]
 # its repair comes here.
 set started [clock seconds]
 set ::clock_tree_built 1
+
+# Level settings
+set eco_slew_margin 10
+set eco_route all
+if {[file exists $flow_dir/$block/eco.tcl]} {
+    source $flow_dir/$block/eco.tcl
+}
+
 open_stage 9_route
 set_dont_use $dont_use_cells
 set area_before [cell_area_um2 cells]
@@ -42,18 +50,59 @@ report_eco_timing before
 report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1
 
 # STATE BEFORE
-# Master, location and placement status of every instance, to find what the
-# repair changed.
+# Master, location and placement status of every instance, and the pins and
+# wire size of every net, to find what the repair changed.
 set db_block [ord::get_db_block]
 set before_insts {}
 foreach inst [$db_block getInsts] {
     dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+proc wire_signature {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return -
+    }
+    return [list [$wire length] [$wire count]]
+}
+set before_nets {}
+set before_wires {}
+if {$eco_route eq "changed"} {
+    foreach net [$db_block getNets] {
+        if {[$net isSpecial]} continue
+        dict set before_nets [$net getName] [net_pins $net]
+        dict set before_wires [$net getName] [wire_signature $net]
+    }
+}
+
+# Layer shares of the level's global route, also for an incremental route
+proc set_route_adjustments {} {
+    global signal_layers route_adjustments
+    set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+    if {[info exists route_adjustments]} {
+        dict for {layer share} $route_adjustments {
+            set_global_routing_layer_adjustment $layer $share
+        }
+    }
+}
+if {$eco_route eq "changed"} {
+    set_route_adjustments
+    global_route -start_incremental
+}
 
 # REPAIR
 # The slew margin covers the nets that the resizer can only estimate until they
 # are routed again: 9 pins in u_recon ended at 0.3285 ns against 0.32 at FF (R12).
-repair_design_all -slew_margin 10
+repair_design_all -slew_margin $eco_slew_margin
 repair_timing -setup -verbose {*}$setup_repair_args
 repair_hold
 report_eco_timing "after repair, changed nets estimated"
@@ -108,35 +157,71 @@ puts [format "eco: %d cells added, %d resized, %d moved, %d removed; %d cells lo
     $added $resized $moved $removed $locked]
 
 # ROUTING AGAIN
-# Every signal net is routed again, globally and in detail, with the stage
-# settings of global routing. Kept wires did not serve: an incremental global
-# route stopped at the top on a net whose loaded route missed its pin
-# (GRT-0703), and the detailed router, which has no incremental mode here,
-# routed every net again over the kept wires (1.15 million violations in its
-# first pass on the partition, R11 trial).
-set unrouted 0
-foreach net [$db_block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr unrouted
+# With eco_route "all", every signal net is routed again, globally and in
+# detail. Kept wires failed in the R11 trial: an incremental global route
+# stopped at the top on a net whose loaded route missed its pin (GRT-0703), and
+# the detailed router routed every net again over the kept wires (1.15 million
+# violations in its first pass on the partition). With "changed", the nets
+# whose pins changed, or whose cells were added, resized or moved, lose their
+# wires before the incremental global route ends, as in the B0 ECO, and the
+# detailed router routes them among the kept wires.
+set fillers {}
+foreach vt [concat $vt_list $extra_vts] {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_$vt_tag($vt)
     }
 }
-puts "eco: wires of $unrouted nets removed"
-set_global_routing_layer_adjustment [join $signal_layers -] 0.25
-if {[info exists route_adjustments]} {
-    dict for {layer share} $route_adjustments {
-        set_global_routing_layer_adjustment $layer $share
+if {$eco_route eq "changed"} {
+    set touched {}
+    foreach inst [$db_block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before_insts $name]} {
+            lassign [dict get $before_insts $name] master location status
+            if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
     }
+    foreach net [$db_block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+            dict set touched $name $net
+        }
+    }
+    set unrouted 0
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr unrouted
+        }
+    }
+    puts "eco: [dict size $touched] nets changed, wires of $unrouted of them removed"
+    global_route -end_incremental -congestion_report_file $build_dir/reports/10_eco.congestion.rpt
+} else {
+    set unrouted 0
+    foreach net [$db_block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr unrouted
+        }
+    }
+    puts "eco: wires of $unrouted nets removed"
+    set_route_adjustments
+    set overflow_args {}
+    if {[info exists route_args]} {
+        lappend overflow_args {*}$route_args
+    }
+    if {[info exists route_overflow_reason]} {
+        lappend overflow_args -allow_congestion -congestion_iterations $route_iterations
+    }
+    global_route -congestion_report_file $build_dir/reports/10_eco.congestion.rpt -verbose {*}$overflow_args
 }
-set overflow_args {}
-if {[info exists route_args]} {
-    lappend overflow_args {*}$route_args
-}
-if {[info exists route_overflow_reason]} {
-    lappend overflow_args -allow_congestion -congestion_iterations $route_iterations
-}
-global_route -congestion_report_file $build_dir/reports/10_eco.congestion.rpt -verbose {*}$overflow_args
 set congested 0
 if {[file exists $build_dir/reports/10_eco.congestion.rpt]} {
     set handle [open $build_dir/reports/10_eco.congestion.rpt r]
@@ -146,16 +231,41 @@ if {[file exists $build_dir/reports/10_eco.congestion.rpt]} {
 puts "global route: $congested congested gcell edges left"
 
 # FILL AND ROUTE
-set fillers {}
-foreach vt [concat $vt_list $extra_vts] {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fillers ${cell}_ASAP7_75t_$vt_tag($vt)
-    }
-}
+# A pin that the ECO did not touch can stop the router with DRT-1231 (no access
+# point). The net of each such pin then loses its wires too, and the router
+# starts again.
 filler_placement $fillers
 global_connect
 check_placement -verbose
-detailed_route -output_drc $build_dir/reports/10_eco.drc.rpt -save_guide_updates -verbose 1
+set log_file $build_dir/logs/10_eco.log
+set cleared {}
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $build_dir/reports/10_eco.drc.rpt -save_guide_updates -verbose 1} message]} {
+        break
+    }
+    set pin {}
+    if {[file exists $log_file]} {
+        set handle [open $log_file r]
+        foreach {line name} [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]] {
+            set pin $name
+        }
+        close $handle
+    }
+    if {$eco_route ne "changed" || $pin eq {} || $attempt >= 4 || [dict exists $cleared $pin]} {
+        error "eco: detailed routing stopped ($message)"
+    }
+    set split [string last / $pin]
+    set inst [$db_block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+        error "eco: detailed routing stopped at $pin, which is not in the database"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    dict set cleared $pin [$net getName]
+    puts "eco: DRT-1231 at $pin, wires of [$net getName] removed, routing again"
+}
 set violations 0
 if {[file exists $build_dir/reports/10_eco.drc.rpt]} {
     set handle [open $build_dir/reports/10_eco.drc.rpt r]
@@ -163,6 +273,18 @@ if {[file exists $build_dir/reports/10_eco.drc.rpt]} {
     close $handle
 }
 puts "router violations: $violations"
+if {$eco_route eq "changed"} {
+    set rerouted 0
+    foreach net [$db_block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {[dict exists $touched $name]} continue
+        if {![dict exists $before_wires $name] || [dict get $before_wires $name] ne [wire_signature $net]} {
+            incr rerouted
+        }
+    }
+    puts "eco: $rerouted nets rerouted beside the [dict size $touched] changed, [dict size $cleared] cleared after DRT-1231"
+}
 
 # CHECKS
 # The database is saved ahead of the extraction, which rewrites every wire in

@@ -1,0 +1,9 @@
+# Only the nets that the repair changed are routed again. Routed again in
+# full, the top lost what its repair had gained on the extracted wires: hold
+# went from +10.0 ps to -4.1 ps at FF on bw_in_data inputs, and 76 pins ended
+# over the slew limit, worst 0.4224 ns at an east output buffer (R13).
+set eco_route changed
+
+# New nets at the top run through the channels and are longer than the
+# partition's, so their estimate gets a wider slew margin.
+set eco_slew_margin 20

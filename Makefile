@@ -25,7 +25,7 @@ ABSTRACT  := $(PVIEWS)/rim_partition.lef $(PVIEWS)/rim_partition_SS.lib \
 VIEWS     := $(if $(filter rim_top,$(BLOCK)),$(ABSTRACT) $(PART)/reports/scan_chains.tsv)
 MACRO_GDS := $(if $(filter rim_top,$(BLOCK)),$(PART)/final/rim_partition.lef $(PART)/final/rim_partition.gds)
 
-signoff_targets := signoff signoff-run signoff-partition signoff-top top-final own-checks
+signoff_targets := signoff signoff-run signoff-partition signoff-top top-final own-checks b0-release b0-own-checks
 .PHONY: $(signoff_targets) all synth floorplan pdn gpl spares scan place abstract cts grt route eco views gds final part-final ci ci-mutants ci-layout ci-flow early checks pictures clean FORCE
 all: place
 
@@ -224,6 +224,7 @@ signoff:
 	@$(MAKE) --no-print-directory -j 2 -k signoff-partition top-final; \
 	status=$$?; \
 	$(MAKE) --no-print-directory -k signoff-top own-checks || status=1; \
+	$(MAKE) --no-print-directory b0-release || status=1; \
 	exit $$status
 
 top-final:
@@ -456,3 +457,46 @@ b0-signoff-partition: b0
 b0-signoff-top: b0
 	@test -s $(B0)/rim_top/reports/b0_spares.tsv || { echo "b0-signoff-top: no ECO table"; exit 1; }
 	signoff run -j $(SIGNOFF_THREADS) signoff/rim_top.b0.toml$(B0_FLOP_NAMES) --out build/signoff/rim_top.b0
+
+# B0 RELEASE
+# The metal-only stepping on the A0 just built: both ECOs, both sign-off runs,
+# the base-layer XOR and the own scripts on B0's databases and netlists.
+b0-release:
+	$(MAKE) --no-print-directory b0-synth
+	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) b0-eco
+	@status=0; \
+	$(MAKE) --no-print-directory -k b0-signoff-partition b0-signoff-top base-xor || status=1; \
+	$(MAKE) --no-print-directory b0-own-checks || status=1; \
+	exit $$status
+
+# Spares left after the ECO, scan shift through B0's netlists, the four-state
+# run on B0's RTL, and flat timing and the IR sum from B0's sign-off runs.
+B0_TOP_NETLISTS := $(B0)/rim_top/final/rim_top.v $(B0_PART)/final/rim_partition.v
+b0-own-checks:
+	@failed=0; \
+	for level in rim_partition rim_top; do \
+	    mkdir -p $(B0)/$$level/reports; \
+	    LEVEL=$$level ODB=$(B0)/$$level/10_eco.odb TABLE=$(B0)/$$level/reports/spare_map.tsv \
+	        BOXES=$(B0)/$$level/reports/spare_map.boxes openroad -no_init -no_splash -exit scripts/spare_map.tcl \
+	        > $(B0)/$$level/reports/spare_map.log 2>&1 || failed=1; \
+	    tail -n 1 $(B0)/$$level/reports/spare_map.log | sed "s/^/B0 $$level spares: /"; \
+	done; \
+	SCAN_SHIFT_DIR=$(B0)/scan_shift tb/scan_shift.sh rim_partition --report $(PART)/reports/scan_chains.tsv \
+	    $(B0_PART)/final/rim_partition.v > $(B0_PART)/reports/scan_shift.log 2>&1 || failed=1; \
+	tail -n 1 $(B0_PART)/reports/scan_shift.log | sed "s/^/B0 rim_partition scan shift: /"; \
+	SCAN_SHIFT_DIR=$(B0)/scan_shift tb/scan_shift.sh rim_top --report build/rim_top/reports/scan_chains.tsv \
+	    $(B0_TOP_NETLISTS) > $(B0)/rim_top/reports/scan_shift.log 2>&1 || failed=1; \
+	tail -n 1 $(B0)/rim_top/reports/scan_shift.log | sed "s/^/B0 rim_top scan shift: /"; \
+	FOUR_STATE_DIR=$(abspath $(B0))/four_state DESIGN_JSON=designs/rim_top.b0.json tb/four_state.sh \
+	    > $(B0)/rim_top/reports/four_state.log 2>&1 || failed=1; \
+	grep -E "^FOUR-STATE" $(B0)/rim_top/reports/four_state.log | sed "s/^/B0 four-state: /"; \
+	TOP_NETLIST=build/signoff/rim_top.b0/layout/final.v PART_NETLIST=build/signoff/rim_partition.b0/layout/final.v \
+	TOP_SPEF_DIR=build/signoff/rim_top.b0/parasitics PART_SPEF_DIR=build/signoff/rim_partition.b0/parasitics \
+	OUT_DIR=build/flat_timing.b0 sta -no_init -no_splash -exit scripts/flat_timing.tcl \
+	    > $(B0)/rim_top/reports/flat_timing.log 2>&1 || failed=1; \
+	grep -q '^FLAT-TIMING MET' $(B0)/rim_top/reports/flat_timing.log || failed=1; \
+	grep '^FLAT-TIMING' $(B0)/rim_top/reports/flat_timing.log | sed "s/^/B0 flat timing: /"; \
+	TOP_REPORT=build/signoff/rim_top.b0/report.json PART_REPORT=build/signoff/rim_partition.b0/report.json \
+	    tclsh scripts/ir_sum.tcl > $(B0)/rim_top/reports/ir_sum.log 2>&1 || failed=1; \
+	sed "s/^/B0 IR sum: /" $(B0)/rim_top/reports/ir_sum.log; \
+	exit $$failed

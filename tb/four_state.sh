@@ -2,7 +2,12 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=$root/build/four_state
+out=${FOUR_STATE_DIR:-$root/build/four_state}
+design=${DESIGN_JSON:-design.json}
+if [ -n "${DESIGN_JSON:-}" ] && [ ! -f "$DESIGN_JSON" ]; then
+  echo "four-state: $DESIGN_JSON missing"
+  exit 2
+fi
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog
 mkdir -p "$out"
 cd "$root"
@@ -33,8 +38,8 @@ if [ $# -ge 1 ]; then
   netlist=$1
 else
   netlist=$out/rim_top.v
-  if [ -f design.json ]; then
-    files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+  if [ -f "$design" ]; then
+    files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
   else
     files="rtl/rim_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/rim_pkg.sv$' | sort | tr '\n' ' ')"
   fi

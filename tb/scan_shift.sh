@@ -42,7 +42,7 @@ first=$1
 [ -n "$report" ] || report=$(dirname "$first")/reports/scan_chains.tsv
 [ -f "$report" ] || report=build/$level/reports/scan_chains.tsv
 
-out=$root/build/scan_shift/$level
+out=${SCAN_SHIFT_DIR:-$root/build/scan_shift}/$level
 [ $broken = 1 ] && out=${out}_broken
 rm -rf "$out"
 mkdir -p "$out/models" "$out/inputs"

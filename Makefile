@@ -65,7 +65,7 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.sig | $(KIT)/lib/.unpacked
 # Each stage hashes its input database, its own scripts and the constraints.
 define stage
 $(BUILD)/$(1).sig: $(BUILD)/$(2) $(VIEWS) FORCE
-	@$(STAMP) $$@ $(BUILD)/$(2) $(VIEWS) flow/$(3).tcl $(wildcard flow/$(BLOCK)/$(3).tcl) $(STAGE_SETUP) "$(TOOLS)"
+	@$(STAMP) $$@ $(BUILD)/$(2) $(VIEWS) flow/$(3).tcl $(wildcard flow/$(BLOCK)/$(3).tcl) $(4) $(STAGE_SETUP) "$(TOOLS)"
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).sig
 	$(OPENROAD) -log $(BUILD)/logs/$(1).log flow/$(3).tcl
@@ -80,7 +80,7 @@ $(eval $(call stage,6_dpl,5_scan.odb,detail_place))
 $(eval $(call stage,7_cts,6_dpl.odb,cts))
 $(eval $(call stage,8_grt,7_cts.odb,global_route))
 $(eval $(call stage,9_route,8_grt.odb,detail_route))
-$(eval $(call stage,10_eco,9_route.odb,eco))
+$(eval $(call stage,10_eco,9_route.odb,eco,flow/extract.tcl))
 
 cts:   $(BUILD)/7_cts.odb
 grt:   $(BUILD)/8_grt.odb

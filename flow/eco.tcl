@@ -23,12 +23,22 @@ set area_before [cell_area_um2 cells]
 # PARASITICS
 # One set of extraction rules for every corner. The resizer estimates the nets
 # that it changes from placement; every other net keeps its extracted values.
-proc read_extracted {name} {
-    global kit_dir build_dir
-    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-    write_spef $build_dir/reports/$name.spef
+# The routed database is extracted in a session of its own, because the
+# extraction rewrites the wires that this session routes around later: with
+# the rewritten wires kept, the detailed router's first pass ended at 410,621
+# violations and stopped on nets whose pins it had not reached (R14 trial).
+proc read_extracted {name {database {}}} {
+    global kit_dir build_dir flow_dir
+    set spef $build_dir/reports/$name.spef
+    if {$database ne {}} {
+        exec env EXTRACT_ODB=$database EXTRACT_SPEF=$spef openroad -threads [thread_count] -no_init -no_splash -exit \
+            -log $build_dir/logs/$name.extract.log $flow_dir/extract.tcl > /dev/null 2>@ stderr
+    } else {
+        extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+        write_spef $spef
+    }
     foreach corner {SS FF} {
-        read_spef -corner $corner $build_dir/reports/$name.spef
+        read_spef -corner $corner $spef
     }
 }
 proc report_eco_timing {label} {
@@ -44,7 +54,7 @@ proc report_eco_timing {label} {
 remove_fillers
 define_process_corner -ext_model_index 0 X
 estimate_parasitics -placement
-read_extracted 10_eco.before
+read_extracted 10_eco.before $build_dir/9_route.odb
 read_constraints func
 report_eco_timing before
 report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1

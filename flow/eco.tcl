@@ -12,11 +12,26 @@ set ::clock_tree_built 1
 # Level settings
 set eco_slew_margin 10
 set eco_route all
+set eco_rounds 1
 if {[file exists $flow_dir/$block/eco.tcl]} {
     source $flow_dir/$block/eco.tcl
 }
 
-open_stage 9_route
+# A later round starts from the database that the round before it saved.
+set eco_round 1
+if {[info exists ::env(ECO_ROUND)]} {
+    set eco_round $::env(ECO_ROUND)
+}
+if {$eco_round == 1} {
+    set eco_input 9_route
+    set round_tag 10_eco
+} else {
+    set eco_input 10_eco.round[expr {$eco_round - 1}]
+    set round_tag 10_eco.round$eco_round
+}
+puts "eco: round $eco_round of at most $eco_rounds, from $eco_input"
+
+open_stage $eco_input
 set_dont_use $dont_use_cells
 set area_before [cell_area_um2 cells]
 
@@ -54,7 +69,7 @@ proc report_eco_timing {label} {
 remove_fillers
 define_process_corner -ext_model_index 0 X
 estimate_parasitics -placement
-read_extracted 10_eco.before $build_dir/9_route.odb
+read_extracted $round_tag.before $build_dir/$eco_input.odb
 read_constraints func
 report_eco_timing before
 report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1
@@ -308,12 +323,34 @@ write_def $build_dir/10_eco.def
 write_verilog $build_dir/10_eco.v
 
 # Timing again on parasitics extracted from the new wires.
-read_extracted 10_eco.after
+read_extracted $round_tag.after
 read_constraints func
 report_eco_timing after
 report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -corner FF -fields {slew cap fanout} -digits 1
+set slew_text [capture_output {report_check_types -max_slew -violators -digits 4}]
+set slew_misses [regexp -all -line {VIOLATED} $slew_text]
+puts $slew_text
+puts "eco after: $slew_misses pins over the slew limit"
 report_design_area
 set area [cell_area_um2 cells]
 puts [format "cell area %.1f um2, %+.2f%% over the routed database" $area [expr {100.0 * ($area / $area_before - 1)}]]
 puts "stage time [expr {[clock seconds] - $started}] s"
+
+# NEXT ROUND
+# A kept wire changes its delay when a neighbour that ran beside it is routed
+# again. In the top's first round, net8985 into u_bus_stage0/out_data[237]
+# lost 15.6 fF of coupling to such a neighbour (28.7 to 12.8 fF), and its hold
+# slack at FF fell from +26.0 ps as repaired to -12.1 ps (R14). Another round
+# repairs what the new wires left, in a session of its own that reads the
+# saved database.
+set misses [expr {[worst_slack -max] < 0 || [worst_slack -min] < 0 || $slew_misses > 0}]
+if {$misses && $eco_round < $eco_rounds} {
+    set next [expr {$eco_round + 1}]
+    file copy -force $build_dir/10_eco.odb $build_dir/10_eco.round$eco_round.odb
+    puts "eco: round $eco_round leaves misses, round $next follows (log 10_eco.round$next.log)"
+    exec env ECO_ROUND=$next openroad -threads [thread_count] -no_init -no_splash -exit \
+        -log $build_dir/logs/10_eco.round$next.log $flow_dir/eco.tcl > /dev/null 2>@ stderr
+} elseif {$misses} {
+    puts "eco: round $eco_round leaves misses, and no round is left"
+}

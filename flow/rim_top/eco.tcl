@@ -7,3 +7,6 @@ set eco_route changed
 # New nets at the top run through the channels and are longer than the
 # partition's, so their estimate gets a wider slew margin.
 set eco_slew_margin 20
+
+# A second round repairs what the first round's new wires left.
+set eco_rounds 2

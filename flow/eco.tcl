@@ -128,6 +128,35 @@ if {$eco_route eq "changed"} {
 # The slew margin covers the nets that the resizer can only estimate until they
 # are routed again: 9 pins in u_recon ended at 0.3285 ns against 0.32 at FF (R12).
 repair_design_all -slew_margin $eco_slew_margin
+
+# In the last round, an input pin still over the slew limit gets a buffer
+# halfway to its driver. In the top's second round repair_design reported
+# every net repaired, while two repeater hops along the south margin kept
+# 360.8 and 346.5 ps at SS on their extracted wires (R14).
+if {$eco_round == $eco_rounds && [info exists eco_slew_buffer]} {
+    set dbu [$db_block getDbUnitsPerMicron]
+    set slew_text [capture_output {report_check_types -max_slew -violators -digits 4}]
+    set buffered {}
+    set skipped {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $slew_text] {
+        set iterm [$db_block findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"
+            || [[$iterm getNet] getFirstOutput] eq "NULL"} {
+            lappend skipped $pin
+            continue
+        }
+        lassign [$iterm getAvgXY] found load_x load_y
+        lassign [[[$iterm getNet] getFirstOutput] getAvgXY] found driver_x driver_y
+        insert_buffer -buffer_cell $eco_slew_buffer -load_pins [list $pin] \
+            -location [list [expr {($load_x + $driver_x) / 2.0 / $dbu}] [expr {($load_y + $driver_y) / 2.0 / $dbu}]] \
+            -buffer_name eco_slew_buffer -net_name eco_slew_net
+        lappend buffered $pin
+    }
+    puts "eco: [llength $buffered] pins over the slew limit after repair_design buffered halfway: $buffered"
+    if {[llength $skipped]} {
+        puts "eco: [llength $skipped] pins over the slew limit left, not an input with a driver: $skipped"
+    }
+}
 repair_timing -setup -verbose {*}$setup_repair_args
 repair_hold
 report_eco_timing "after repair, changed nets estimated"

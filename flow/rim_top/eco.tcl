@@ -8,5 +8,7 @@ set eco_route changed
 # partition's, so their estimate gets a wider slew margin.
 set eco_slew_margin 20
 
-# A second round repairs what the first round's new wires left.
-set eco_rounds 2
+# A second round repairs what the first round's new wires left, and a third
+# buffers what repair_design leaves over the slew limit.
+set eco_rounds 3
+set eco_slew_buffer $stream_repeater

@@ -25,7 +25,7 @@ ABSTRACT  := $(PVIEWS)/rim_partition.lef $(PVIEWS)/rim_partition_SS.lib \
 VIEWS     := $(if $(filter rim_top,$(BLOCK)),$(ABSTRACT) $(PART)/reports/scan_chains.tsv)
 MACRO_GDS := $(if $(filter rim_top,$(BLOCK)),$(PART)/final/rim_partition.lef $(PART)/final/rim_partition.gds)
 
-signoff_targets := signoff signoff-run signoff-partition signoff-top top-final own-checks b0-release b0-own-checks
+signoff_targets := signoff signoff-run signoff-partition signoff-top top-final own-checks b0-release b0-partition b0-top b0-own-checks
 .PHONY: $(signoff_targets) all synth floorplan pdn gpl spares scan place abstract cts grt route eco views gds final part-final ci ci-mutants ci-layout ci-flow early checks pictures clean FORCE
 all: place
 
@@ -219,12 +219,14 @@ OWN_CHECKS := $(CHECKS) b0_hooks
 
 # The partition's sign-off run goes beside the top's flow, which only reads the
 # partition's views.
+# B0 of the partition goes beside the top's flow, and B0 of the top beside
+# the top's sign-off run.
 signoff:
 	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) BLOCK=rim_partition final
-	@$(MAKE) --no-print-directory -j 2 -k signoff-partition top-final; \
+	@$(MAKE) --no-print-directory -j 3 -k signoff-partition top-final b0-partition; \
 	status=$$?; \
-	$(MAKE) --no-print-directory -k signoff-top own-checks || status=1; \
-	$(MAKE) --no-print-directory b0-release || status=1; \
+	$(MAKE) --no-print-directory -j 2 -k signoff-top b0-top || status=1; \
+	$(MAKE) --no-print-directory -k own-checks base-xor b0-own-checks handoff-all || status=1; \
 	exit $$status
 
 top-final:
@@ -341,7 +343,7 @@ HANDOFF_VIEWS := $(BLOCK).gds $(BLOCK).lef $(BLOCK).v $(BLOCK).func.sdc $(BLOCK)
 HANDOFF_SOURCES := $(BUILD)/$(ROUTED).odb $(BUILD)/$(ROUTED).def \
                    $(if $(filter rim_top,$(BLOCK)),$(foreach view,.lef .gds _SS.lib _TT.lib _FF.lib,$(PART)/final/rim_partition$(view)))
 
-.PHONY: handoff spare-map base-xor
+.PHONY: handoff handoff-all spare-map base-xor
 handoff:
 	@for file in $(addprefix $(FINAL)/,$(HANDOFF_VIEWS)) $(HANDOFF_SOURCES); do \
 	    test -f $$file || { echo "handoff: $$file missing"; exit 1; }; \
@@ -372,6 +374,13 @@ handoff:
 	rm -rf $(HANDOFF)
 	mv $(HANDOFF).tmp $(HANDOFF)
 	@echo "handoff: $$(($$(wc -l < $(HANDOFF)/manifest.tsv) - 1)) rows in $(HANDOFF)/manifest.tsv"
+
+# A0 and B0 of both levels, each into its own build folder's handoff/
+handoff-all:
+	$(MAKE) --no-print-directory BLOCK=rim_partition handoff
+	$(MAKE) --no-print-directory BLOCK=rim_top handoff
+	$(MAKE) --no-print-directory BLOCK=rim_partition BUILD=build/b0/rim_partition PART=build/b0/rim_partition handoff
+	$(MAKE) --no-print-directory BLOCK=rim_top BUILD=build/b0/rim_top PART=build/b0/rim_partition handoff
 
 # SPARE MAP
 # Every spare group of the routed database, the cells a metal-only ECO has
@@ -461,12 +470,20 @@ b0-signoff-top: b0
 # B0 RELEASE
 # The metal-only stepping on the A0 just built: both ECOs, both sign-off runs,
 # the base-layer XOR and the own scripts on B0's databases and netlists.
-b0-release:
+b0-partition:
 	$(MAKE) --no-print-directory b0-synth
-	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) b0-eco
+	$(MAKE) --no-print-directory THREADS=4 b0-eco-partition
+	$(MAKE) --no-print-directory b0-signoff-partition
+
+b0-top:
+	$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) b0-eco-top
+	$(MAKE) --no-print-directory b0-signoff-top
+
+b0-release:
 	@status=0; \
-	$(MAKE) --no-print-directory -k b0-signoff-partition b0-signoff-top base-xor || status=1; \
-	$(MAKE) --no-print-directory b0-own-checks || status=1; \
+	$(MAKE) --no-print-directory -k b0-partition || status=1; \
+	$(MAKE) --no-print-directory -k b0-top || status=1; \
+	$(MAKE) --no-print-directory -k base-xor b0-own-checks || status=1; \
 	exit $$status
 
 # Spares left after the ECO, scan shift through B0's netlists, the four-state

@@ -12,6 +12,9 @@ a0_build = "build"
 # b0-signoff passes them from the ECO's table (reports/b0_spares.tsv), and
 # these defaults match no cell, so that a run without them fails.
 b0_sticky_16 = "b0_sticky_16_not_given"
+b0_level_meta_16 = "b0_level_meta_16_not_given"
+b0_level_seen_16 = "b0_level_seen_16_not_given"
+b0_clear_pending_16 = "b0_clear_pending_16_not_given"
 b0_clear_mask_16 = "b0_clear_mask_16_not_given"
 
 [files]

@@ -6,6 +6,14 @@ set started [clock seconds]
 set ::clock_tree_built 1
 read_db $::env(A0_ODB)
 read_timing_views
+
+# The routing copy of each block abstract, as the level was laid out with it,
+# from B0's views, for the B0 sign-off's macro check.
+if {[info exists macro_blockage_layers]} {
+    foreach {macro views} $hard_macros {
+        lef_without_obstructions [dict get $views lef] $macro_blockage_layers
+    }
+}
 set db_block [ord::get_db_block]
 set dbu [$db_block getDbUnitsPerMicron]
 

@@ -9,8 +9,8 @@ GDS has the partitions and the standard cells merged in, so the chip reads
 timing and for the ECO of the next stepping.
 
 The block is not signed off. Every miss that stands is listed under
-`Open misses`_, and the figures below come from the R13 databases unless a
-row says otherwise.
+`Open misses`_, and the figures below come from the R13 partition and the
+R14 top unless a row says otherwise.
 
 Hand-off views
 --------------
@@ -215,8 +215,11 @@ flip-chip bumps on them:
 The bump places are in ``signoff/rim_top.bumps.toml``, which
 ``scripts/bump_sources.tcl`` writes from the top's power grid. Static IR drop
 is 2% per rail, of which 1.5% is the top's and 0.5% the partition's, with
-3 mW per SRAM. The partition measured 0.44% on each rail and the top 1.42%
-(VDD) and 0.88% (VSS) with these bumps, 1.86% and 1.32% together (R13).
+3 mW per SRAM. The partition measured 0.44% on each rail (R13). The top,
+with each partition drawing its own 26.93 mW, measured 3.60% (VDD) and
+3.41% (VSS) with these bumps, 4.04% and 3.85% together (R14), so the grid
+does not yet meet the budget. Most of that drop is in the M5 straps that
+feed the partition pins and the channel cells.
 
 Scan chains and test mode
 -------------------------
@@ -251,7 +254,7 @@ Spare cells
 
 A spare group is two NAND2, two NOR2, two INV, one BUF, one AO22, one scan
 flop and a tie-high and tie-low pair, with inputs tied and outputs floating.
-The spare map of the R11 databases gives:
+The spare maps of the A0 databases (partition R13, top R14) and of B0 give:
 
 .. list-table::
    :header-rows: 1
@@ -259,18 +262,21 @@ The spare map of the R11 databases gives:
    * - Level
      - Groups
      - Cells
-     - Used
+     - Used in A0
+     - Used in B0
      - Flops on ``clk`` / ``hclk`` leaves
    * - ``rim_partition``
-     - 194
-     - 2,134
+     - 195
+     - 2,145
      - 0
-     - 194 / 0
+     - 12, in 8 groups
+     - 195 / 0
    * - ``rim_top``
      - 140
      - 1,540
      - 0
-     - 129 / 11
+     - 25, in 9 groups
+     - 127 / 13
 
 ``scripts/spare_map.tcl`` writes the map from any routed database. A cell
 counts as used when an input has left its group's tie nets or its output has
@@ -303,13 +309,15 @@ Liberty and SPEF, built into ``build/b0/<level>/handoff/`` by the same rule:
    make BLOCK=rim_top BUILD=build/b0/rim_top PART=build/b0/rim_partition handoff
 
 The partition's B0 is signed off on R13's partition (SIGNOFF PASS, base-layer
-XOR clean). The top's B0 has not been run on R13's top.
+XOR clean). The top's B0 on R14's top takes 25 spare cells (5 flops) and is
+XOR clean against A0; its sign-off passes 27 checks, with hold +3.6 ps at
+FF, and fails on the top's IR drop like A0 (R14).
 
 Open misses
 -----------
 
 These stand in ``signoff/pending`` and in the *Jhumar-RIM* README, section
-"What is open", as of R13.
+"What is open", as of R14.
 
 .. list-table::
    :header-rows: 1
@@ -319,16 +327,12 @@ These stand in ``signoff/pending`` and in the *Jhumar-RIM* README, section
      - Best figure
      - Cause
    * - top
-     - Hold
-     - -4.1 ps at FF on 9 ``bw_in_data`` inputs of bus stage 0 (flat
-       timing +1.5 ps)
-     - The ECO routes every net again after its repair
-   * - top
-     - Slew
-     - 76 pins over 0.32 ns at SS, 0.4224 ns worst (east-edge output
-       buffers, bus stage 0, seed generator)
-     - Same
-   * - top
-     - B0
-     - not run on R13
-     - The A0 top was routed late in the session
+     - Static IR drop
+     - 3.60% (VDD) and 3.41% (VSS) against 1.5%; with the partition's
+       0.44%, 4.04% and 3.85% against 2%
+     - The top's grid feeds the partitions' M5 pins and the channel
+       cells through thin M5; the grid is to be redesigned
+   * - partition
+     - Clock-pin slew margin
+     - 59.87 ps against 60 ps at TT (passes)
+     - No room for a later ECO on that leaf

@@ -344,6 +344,50 @@ not measured before those stages, and the table says so.
      - 
      - 
      - ``r13_closure.rst``
+   * - R14
+     - top, ECO
+     - three ECO rounds on R13's routed top, only the changed nets routed
+       again (1,323, 147 and 12 nets)
+     - +24.7
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0 router violations
+     - 
+     - ``r14_top_eco.rst``
+   * - R14
+     - top
+     - sign-off of the ECO database: SIGNOFF FAIL on static IR drop
+       alone (27 checks pass)
+     - +26.4
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0 router violations; DRC passes; LVS passes
+     - 2,362.7
+     - ``r14_top_eco.rst``
+   * - R14
+     - top, B0
+     - B0 ECO on R14's top: 25 spare cells, 57 nets rewired, 1 more
+       rerouted; base-layer XOR clean; sign-off FAIL on IR and on the
+       macro check's missing abstract copy (fixed, ``--only macros`` passes)
+     - +26.3
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0 router violations; DRC passes; LVS passes
+     - 2,362.7
+     - ``r14_top_eco.rst``
+   * - R14
+     - both levels, flat
+     - routed netlists and sign-off's SPEF: FLAT-TIMING MET
+     - +6.1
+     - 0
+     - +1.7 (FF)
+     - 
+     - 
+     - 
+     - ``r14_top_eco.rst``
 
 ``make ci`` on a clean clone of commit ``0f3d044`` (2026-12-22,
 16:56 to 17:16 UTC, 19.5 minutes) reproduced R5 and R6b exactly: partition

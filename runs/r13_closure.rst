@@ -253,7 +253,10 @@ row (R11: -481.7 ps into ``u_part3``). Flat hold is +1.5 ps at FF on the same
 bus input that misses by 4.1 ps in the top's own sign-off. The two timers
 differ by 5.6 ps on this path, and the difference is not explained yet.
 
-The IR sum (``scripts/ir_sum.tcl``)::
+The IR figures of this run are withdrawn (R14): the top's run counted no
+power for the partitions, and with each partition at its own 26.93 mW the
+same database reads 3.60% and 3.41% (``r14_top_eco.rst``). The IR sum
+(``scripts/ir_sum.tcl``) as it was run then::
 
     VDD: top 1.418% + partition 0.442% = 1.860% (at most 2.0%) met
     VSS: top 0.882% + partition 0.442% = 1.324% (at most 2.0%) met

@@ -10,7 +10,7 @@ timing and for the ECO of the next stepping.
 
 The block is not signed off. Every miss that stands is listed under
 `Open misses`_, and the figures below come from the R13 partition and the
-R14 top unless a row says otherwise.
+R15 top unless a row says otherwise.
 
 Hand-off views
 --------------
@@ -109,7 +109,7 @@ Clocks and resets
      - 1.0 ns
      - 10 ns
      - 30 ps, 8 ps
-     - 524.5 / 391.6 / 316.4 ps
+     - 422.4 / 316.3 / 256.5 ps
    * - ``hclk``
      - 2.0 ns
      - 10 ns
@@ -119,10 +119,11 @@ Clocks and resets
      - 1.0 ns
      - 10 ns
      - 30 ps, 8 ps
-     - 193.8 / 147.4 / 122.1 ps
+     - 196.1 / 148.9 / 123.2 ps
 
 The two clocks are asynchronous and every crossing lies inside the block. The
-mean arrivals come from the views' ``.latency`` files (R11). They are the
+mean arrivals come from the views' ``.latency`` files (partition R13,
+top R15). They are the
 insertion delays that a chip clock tree has to balance against when it times
 its own flops on the block's ports.
 
@@ -204,22 +205,23 @@ SPEF read once for each instance (``u_part0`` to ``u_part7``).
 Power pins and bump plan
 ------------------------
 
-The supply pins are ``VDD`` and ``VSS``, 24 M9 straps each, 1.6 um wide at a
-25 um pitch, running north to south over the full height. The block expects
-flip-chip bumps on them:
+The supply pins are ``VDD`` and ``VSS``, 94 and 95 M9 straps, 2.0 um wide,
+1.0 um apart, a pair every 6.25 um, running north to south over the full
+height. The block expects flip-chip bumps on them:
 
-- VDD: 60 bumps on every other VDD strap, 50 um apart along it.
-- VSS: 48 bumps on every other VSS strap, offset from VDD by half a pitch.
+- VDD: 60 bumps in 12 columns 50 um apart, each on the VDD strap nearest its
+  column, 50 um apart along it.
+- VSS: 48 bumps in 12 columns, offset from VDD by half a pitch both ways.
 - Each bump feeds its strap at three points, 6 um apart, under its pad.
 
 The bump places are in ``signoff/rim_top.bumps.toml``, which
 ``scripts/bump_sources.tcl`` writes from the top's power grid. Static IR drop
 is 2% per rail, of which 1.5% is the top's and 0.5% the partition's, with
-3 mW per SRAM. The partition measured 0.44% on each rail (R13). The top,
-with each partition drawing its own 26.93 mW, measured 3.60% (VDD) and
-3.41% (VSS) with these bumps, 4.04% and 3.85% together (R14), so the grid
-does not yet meet the budget. Most of that drop is in the M5 straps that
-feed the partition pins and the channel cells.
+3 mW per SRAM. The partition measured 0.44% on each rail (R13).
+The top, on the grid of R15 with each partition drawing its own 26.93 mW,
+measured 0.79% (VDD) and 1.00% (VSS), 1.24% and 1.44% with the
+partition's 0.44% (R15). The grid and
+its derivation are in the *Jhumar-RIM specification*, section "Power".
 
 Scan chains and test mode
 -------------------------
@@ -254,7 +256,8 @@ Spare cells
 
 A spare group is two NAND2, two NOR2, two INV, one BUF, one AO22, one scan
 flop and a tie-high and tie-low pair, with inputs tied and outputs floating.
-The spare maps of the A0 databases (partition R13, top R14) and of B0 give:
+The spare maps of the A0 databases (partition R13, top R15) and of B0
+(partition on R13, top on R14) give:
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +279,7 @@ The spare maps of the A0 databases (partition R13, top R14) and of B0 give:
      - 1,540
      - 0
      - 25, in 9 groups
-     - 127 / 13
+     - 128 / 12
 
 ``scripts/spare_map.tcl`` writes the map from any routed database. A cell
 counts as used when an input has left its group's tie nets or its output has
@@ -309,15 +312,18 @@ Liberty and SPEF, built into ``build/b0/<level>/handoff/`` by the same rule:
    make BLOCK=rim_top BUILD=build/b0/rim_top PART=build/b0/rim_partition handoff
 
 The partition's B0 is signed off on R13's partition (SIGNOFF PASS, base-layer
-XOR clean). The top's B0 on R14's top takes 25 spare cells (5 flops) and is
-XOR clean against A0; its sign-off passes 27 checks, with hold +3.6 ps at
-FF, and fails on the top's IR drop like A0 (R14).
+XOR clean). The top's B0 on R14's top took 25 spare cells (5 flops) and was
+XOR clean against A0; its sign-off passed 27 checks, with hold +3.6 ps at
+FF, and failed on R14's IR drop (R14). On R15's top the B0 ECO takes
+the same 25 spare cells (5 flops), rewires 57 nets and routes 3 more again,
+with 0 router violations, and the base-layer XOR against R15's A0 is clean
+at both levels. That B0 has not been signed off yet.
 
 Open misses
 -----------
 
 These stand in ``signoff/pending`` and in the *Jhumar-RIM* README, section
-"What is open", as of R14.
+"What is open", as of R15.
 
 .. list-table::
    :header-rows: 1
@@ -326,12 +332,17 @@ These stand in ``signoff/pending`` and in the *Jhumar-RIM* README, section
      - Miss
      - Best figure
      - Cause
-   * - top
-     - Static IR drop
-     - 3.60% (VDD) and 3.41% (VSS) against 1.5%; with the partition's
-       0.44%, 4.04% and 3.85% against 2%
-     - The top's grid feeds the partitions' M5 pins and the channel
-       cells through thin M5; the grid is to be redesigned
+   * - both, flat
+     - Setup of one stream input
+     - -0.6 ps at SS, ``fft_tdata[106]`` into
+       ``u_part3/u_frame/s0_data[10]`` (R15); +6.1 ps on R14's top
+     - The top meets its own budget to the partition pin; with the
+       partition's netlist and SPEF in place, the path is 0.6 ps short.
+       Not yet analysed
+   * - top, B0
+     - Not run on R15's top
+     - R14's B0: 27 checks pass, IR failed with R14's grid
+     - B0 has to be made again on the new A0 top
    * - partition
      - Clock-pin slew margin
      - 59.87 ps against 60 ps at TT (passes)

@@ -655,6 +655,61 @@ Power
   inside a partition, because the two levels' drops add. Each SRAM counts
   3 mW.
 
+The top's grid is sized from the measured load. The block draws 227 mW at SS
+on the workload (R14), 26.9 mW in each partition, so each rail carries about
+360 mA, 43 mA of it into each partition, from 60 VDD and 48 VSS bumps. The
+top's share is 1.5% of 0.63 V, 9.45 mV.
+
+- The analysis takes a partition's current at the middle of each of its 46
+  M5 supply pins per rail, about 0.93 mA a pin, where the abstract's pin
+  shape has its centre. The top's V5 landings near that line carry it, and
+  an M5 pin (3.86 ohm/um) adds 10 ohm for every 2.7 um to the nearest
+  landing. The M6 straps over a partition therefore come every 2.7 um, twice
+  the channel's density.
+- M7 takes a strap pair every 5.4 um at its widest width (0.544 um). Signal
+  routing uses under 1% of M7 (R13), so the grid's quarter of the tracks
+  costs nothing there. M6 keeps about three quarters of its tracks over a
+  partition, against a signal demand of 23% (R13).
+- M8 and M9 carry no signals, so their straps take the widest width that the
+  grid generator accepts (2.0 um) at the deck's 1.0 um spacing for wide
+  metal, a pair every 6.25 um. Eight M9 straps of a rail lie between two of
+  its bump columns.
+- The channel cells reach M5 straps every 1.488 um, half the partition's
+  pitch, because a channel is only 12 um wide and its cells are fed through
+  short M5 straps between two M6 straps.
+
+With R14's placement and power, and each grid laid in turn over it (a
+by-hand analysis of the same kind as sign-off's, with the bumps placed on
+each grid's straps), the worst drop was as below. The middle rows were run
+with M8/M9 straps 0.8 um apart, and the last row is the grid as built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD worst (partition / channel cell)
+     - VSS worst (partition / channel cell)
+   * - R14 (M6 5.4 um, M7 10.8 um, M8/M9 1.6 um at 25 um, channel M5 2.976 um)
+     - 3.60% / 2.57%
+     - 3.39% / 2.16%
+   * - M8/M9 2.0 um at 6.25 um
+     - 1.75% / 1.36%
+     - 1.75% / 1.06%
+   * - and M6 2.7 um over the partitions
+     - 1.08% / 1.36%
+     - 1.30% / 1.03%
+   * - and M7 5.4 um
+     - 0.83% / 1.35%
+     - 1.04% / 0.98%
+   * - and channel M5 1.488 um, M8/M9 1.0 um apart (the grid built)
+     - 0.83% / 0.74%
+     - 1.04% / 0.95%
+
+With each partition's current spread along its pins instead of at their
+middles, the R14 grid gave 1.15% at the partitions and 1.68% at a channel
+cell, and the grid built gives 0.22% and 0.61%. The partition's own 0.44%
+(R13) added to the top's 1.04% leaves 2% with 0.5% to spare.
+
 Timing budgets
 --------------
 

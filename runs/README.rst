@@ -388,6 +388,61 @@ not measured before those stages, and the table says so.
      - 
      - 
      - ``r14_top_eco.rst``
+   * - R15
+     - top, grid to route
+     - new power grid (M6 every 2.7 um over the partitions, M7 every
+       5.4 um, channel M5 every 1.488 um, M8/M9 2.0 um at 6.25 um), top
+       rebuilt from its power grid at 12 threads
+     - +6.3 (global route)
+     - 0
+     - -0.1 (global route)
+     - 0
+     - 0 router violations
+     - 
+     - ``r15_top_grid.rst``
+   * - R15
+     - top, ECO
+     - three ECO rounds (1,183, 144 and 19 nets changed)
+     - +18.2
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0 router violations
+     - 
+     - ``r15_top_grid.rst``
+   * - R15
+     - top
+     - sign-off of the ECO database: SIGNOFF PASS (28 checks), static IR
+       drop 0.79% and 1.00%
+     - +14.5
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0 router violations; DRC passes; LVS passes
+     - 2,377.2
+     - ``r15_top_grid.rst``
+   * - R15
+     - both levels, flat
+     - routed netlists and sign-off's SPEF: FLAT-TIMING MISSED by 0.6 ps
+       on one stream input into ``u_part3``
+     - -0.6
+     - -0.6
+     - +1.7 (FF)
+     - 
+     - 
+     - 
+     - ``r15_top_grid.rst``
+   * - R15
+     - top, B0
+     - B0 ECO on R15's top: 25 spare cells, 57 nets rewired, 3 more
+       routed again; base-layer XOR clean; not signed off
+     - 
+     - 
+     - 
+     - 
+     - 0 router violations
+     - 
+     - ``r15_top_grid.rst``
 
 ``make ci`` on a clean clone of commit ``0f3d044`` (2026-12-22,
 16:56 to 17:16 UTC, 19.5 minutes) reproduced R5 and R6b exactly: partition

@@ -31,19 +31,19 @@ rim_partition.b0,timed_endpoints,13979
 rim_partition.b0,wire_length_um,202732
 rim_top,bench_latency_cycles,8
 rim_top,bench_symbol_cycles,26216
-rim_top,cell_area_um2,2362.73
+rim_top,cell_area_um2,2377.18
 rim_top,core_area_um2,148659
 rim_top,die_area_um2,149572
 rim_top,excepted_endpoints,774
 rim_top,exceptions,18
-rim_top,hold_slack_ns,0.010032
+rim_top,hold_slack_ns,0.009393
 rim_top,max_delays_ns,1
 rim_top,period_ns,1
-rim_top,power_mw,227.12
-rim_top,setup_slack_ns,0.02639
+rim_top,power_mw,227.608
+rim_top,setup_slack_ns,0.0145
 rim_top,synth_cells,6473
 rim_top,timed_endpoints,14285
-rim_top,wire_length_um,635465
+rim_top,wire_length_um,641889
 rim_top.b0,bench_latency_cycles,8
 rim_top.b0,bench_symbol_cycles,26216
 rim_top.b0,cell_area_um2,2362.73

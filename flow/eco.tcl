@@ -74,6 +74,31 @@ read_constraints func
 report_eco_timing before
 report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1
 
+# PARTITION VIEW MARGIN
+# A hardened partition is timed here through its Liberty view, whose input
+# checks are single values. On R15 the flat netlist with the partition's own
+# parasitics gave 15.0 to 22.9 ps less setup slack than the view on each
+# partition's worst stream input, and -0.6 ps into u_part3. The last round
+# therefore adds a setup margin on every check at a partition's clock pin.
+# A pin's uncertainty replaces the clock's, so the margin is added to it.
+proc add_view_margin {} {
+    global eco_round eco_rounds eco_view_margin eco_view_cells eco_view_clock_uncertainty
+    if {$eco_round != $eco_rounds || ![info exists eco_view_margin]} {
+        return
+    }
+    set pins {}
+    foreach cell $eco_view_cells {
+        foreach instance [get_cells -quiet -filter "ref_name == $cell" *] {
+            lappend pins {*}[get_pins -quiet [get_full_name $instance]/clk]
+        }
+    }
+    if {![llength $pins]} {
+        error "eco: a view margin is set, but no instance of $eco_view_cells has a clk pin"
+    }
+    set_clock_uncertainty -setup [expr {$eco_view_clock_uncertainty + $eco_view_margin}] $pins
+    puts [format "eco: setup margin %.1f ps at %d partition clock pins" $eco_view_margin [llength $pins]]
+}
+
 # STATE BEFORE
 # Master, location and placement status of every instance, and the pins and
 # wire size of every net, to find what the repair changed.
@@ -157,6 +182,7 @@ if {$eco_round == $eco_rounds && [info exists eco_slew_buffer]} {
         puts "eco: [llength $skipped] pins over the slew limit left, not an input with a driver: $skipped"
     }
 }
+add_view_margin
 repair_timing -setup -verbose {*}$setup_repair_args
 repair_hold
 report_eco_timing "after repair, changed nets estimated"
@@ -354,6 +380,7 @@ write_verilog $build_dir/10_eco.v
 # Timing again on parasitics extracted from the new wires.
 read_extracted $round_tag.after
 read_constraints func
+add_view_margin
 report_eco_timing after
 report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -corner FF -fields {slew cap fanout} -digits 1
@@ -374,6 +401,21 @@ puts "stage time [expr {[clock seconds] - $started}] s"
 # repairs what the new wires left, in a session of its own that reads the
 # saved database.
 set misses [expr {[worst_slack -max] < 0 || [worst_slack -min] < 0 || $slew_misses > 0}]
+# A round before the last also goes on while a partition input has less
+# setup slack than the last round's margin, so that the margin is repaired.
+if {!$misses && $eco_round < $eco_rounds && [info exists eco_view_margin]} {
+    foreach cell $eco_view_cells {
+        foreach instance [get_cells -quiet -filter "ref_name == $cell" *] {
+            set inputs [get_pins -quiet -filter "direction == input" [get_full_name $instance]/*]
+            set path [lindex [find_timing_paths -path_delay max -to $inputs -sort_by_slack -group_path_count 1] 0]
+            if {$path ne "" && [sta::time_sta_ui [$path slack]] < $eco_view_margin} {
+                puts [format "eco: %s has %.1f ps of setup slack at its inputs, under the margin" \
+                    [get_full_name $instance] [sta::time_sta_ui [$path slack]]]
+                set misses 1
+            }
+        }
+    }
+}
 if {$misses && $eco_round < $eco_rounds} {
     set next [expr {$eco_round + 1}]
     file copy -force $build_dir/10_eco.odb $build_dir/10_eco.round$eco_round.odb

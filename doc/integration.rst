@@ -8,9 +8,10 @@ GDS has the partitions and the standard cells merged in, so the chip reads
 ``rim_top`` alone. The partition's views are handed over as well, for flat
 timing and for the ECO of the next stepping.
 
-The block is not signed off. Every miss that stands is listed under
-`Open misses`_, and the figures below come from the R13 partition and the
-R15 top unless a row says otherwise.
+The block is not signed off. Both levels and both steppings end SIGNOFF
+PASS, but in stage-by-stage runs rather than one ``make signoff`` from a
+clean checkout (see `Open misses`_). The figures below come from the R13
+partition and the R16 top unless a row says otherwise.
 
 Hand-off views
 --------------
@@ -123,7 +124,7 @@ Clocks and resets
 
 The two clocks are asynchronous and every crossing lies inside the block. The
 mean arrivals come from the views' ``.latency`` files (partition R13,
-top R15). They are the
+top R16). They are the
 insertion delays that a chip clock tree has to balance against when it times
 its own flops on the block's ports.
 
@@ -256,8 +257,8 @@ Spare cells
 
 A spare group is two NAND2, two NOR2, two INV, one BUF, one AO22, one scan
 flop and a tie-high and tie-low pair, with inputs tied and outputs floating.
-The spare maps of the A0 databases (partition R13, top R15) and of B0
-(partition on R13, top on R14) give:
+The spare maps of the A0 databases (partition R13, top R16) and of B0
+(partition on R13, top on R16) give:
 
 .. list-table::
    :header-rows: 1
@@ -314,36 +315,39 @@ Liberty and SPEF, built into ``build/b0/<level>/handoff/`` by the same rule:
 The partition's B0 is signed off on R13's partition (SIGNOFF PASS, base-layer
 XOR clean). The top's B0 on R14's top took 25 spare cells (5 flops) and was
 XOR clean against A0; its sign-off passed 27 checks, with hold +3.6 ps at
-FF, and failed on R14's IR drop (R14). On R15's top the B0 ECO takes
+FF, and failed on R14's IR drop (R14). On R16's top the B0 ECO takes
 the same 25 spare cells (5 flops), rewires 57 nets and routes 3 more again,
-with 0 router violations, and the base-layer XOR against R15's A0 is clean
-at both levels. That B0 has not been signed off yet.
+with 0 router violations, and the base-layer XOR against R16's A0 is clean
+at both levels (top 300,945,844 shapes). Its sign-off ends SIGNOFF PASS
+(29 checks, setup +21.6 ps at SS, hold +9.4 ps at FF, static IR drop 0.81%
+and 1.01%, no placement, base-layer, pin or outline change against A0).
 
 Open misses
 -----------
 
-These stand in ``signoff/pending`` and in the *Jhumar-RIM* README, section
-"What is open", as of R15.
+No check misses on the R16 databases, so ``signoff/pending`` has been removed. The
+*Jhumar-RIM* README, section "What is open", lists what is still to run.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Miss
+     - Item
      - Best figure
      - Cause
-   * - both, flat
-     - Setup of one stream input
-     - -0.6 ps at SS, ``fft_tdata[106]`` into
-       ``u_part3/u_frame/s0_data[10]`` (R15); +6.1 ps on R14's top
-     - The top meets its own budget to the partition pin; with the
-       partition's netlist and SPEF in place, the path is 0.6 ps short.
-       Not yet analysed
-   * - top, B0
-     - Not run on R15's top
-     - R14's B0: 27 checks pass, IR failed with R14's grid
-     - B0 has to be made again on the new A0 top
+   * - both
+     - One ``make signoff`` from a clean checkout, and the release
+     - Not run
+     - Estimated at six hours or more at 8 threads
+   * - top
+     - Margin of the stream inputs into ``u_part3``
+     - +22.9 ps at the top's sign-off, +8.8 ps flat (R16)
+     - The last ECO round ended 13.4 ps short of its own 40 ps margin
    * - partition
      - Clock-pin slew margin
      - 59.87 ps against 60 ps at TT (passes)
      - No room for a later ECO on that leaf
+   * - top
+     - Port-register skew margin
+     - 49.25 ps against 50 ps (passes)
+     - Little room for a later ECO at the bus stages' ports

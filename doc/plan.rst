@@ -754,6 +754,14 @@ mean clock arrival at the registers.
      - partition
      - 0.5 ns
 
+The top times a partition through its Liberty view, which gives each input
+one setup value. On R15 the flat netlist needed 15.0 to 22.9 ps more than
+the views on each partition's worst stream input, because the view does not
+follow the real slews and OCV on the partition's 177 ps of internal clock
+path, and because the flat run's mean clock arrival includes the partitions'
+registers. The top's last ECO round therefore adds 40 ps of setup
+uncertainty at the partitions' clock pins (R16).
+
 SLVT cells are at most 28% of the cells at each level.
 
 Test and spare cells

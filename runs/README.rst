@@ -443,6 +443,50 @@ not measured before those stages, and the table says so.
      - 0 router violations
      - 
      - ``r15_top_grid.rst``
+   * - R16
+     - top, ECO
+     - round 3 again on R15's second-round database, with 40 ps of setup
+       margin at the partitions' clock pins: 2 cells to SLVT, 23 nets
+       changed
+     - -13.4 with the margin (+26.6 without)
+     - 
+     - +10.0 (FF)
+     - 0
+     - 0 router violations
+     - 
+     - ``r16_view_margin.rst``
+   * - R16
+     - top
+     - sign-off of the ECO database: SIGNOFF PASS (28 checks), static IR
+       drop 0.79% and 1.00%
+     - +21.8
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0 router violations; DRC passes; LVS passes
+     - 2,377.2
+     - ``r16_view_margin.rst``
+   * - R16
+     - both levels, flat
+     - routed netlists and sign-off's SPEF: FLAT-TIMING MET
+     - +6.2
+     - 0
+     - +1.7 (FF)
+     - 
+     - 
+     - 
+     - ``r16_view_margin.rst``
+   * - R16
+     - top, B0
+     - B0 ECO on R16's top (25 spare cells, 57 nets rewired, 3 more routed
+       again), base-layer XOR clean; sign-off SIGNOFF PASS (29 checks)
+     - +21.6
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0 router violations; DRC passes; LVS passes
+     - 2,377.2
+     - ``r16_view_margin.rst``
 
 ``make ci`` on a clean clone of commit ``0f3d044`` (2026-12-22,
 16:56 to 17:16 UTC, 19.5 minutes) reproduced R5 and R6b exactly: partition

@@ -39,23 +39,23 @@ rim_top,exceptions,18
 rim_top,hold_slack_ns,0.009393
 rim_top,max_delays_ns,1
 rim_top,period_ns,1
-rim_top,power_mw,227.608
-rim_top,setup_slack_ns,0.0145
+rim_top,power_mw,227.613
+rim_top,setup_slack_ns,0.021754
 rim_top,synth_cells,6473
 rim_top,timed_endpoints,14285
 rim_top,wire_length_um,641889
 rim_top.b0,bench_latency_cycles,8
 rim_top.b0,bench_symbol_cycles,26216
-rim_top.b0,cell_area_um2,2362.73
+rim_top.b0,cell_area_um2,2377.18
 rim_top.b0,core_area_um2,148659
 rim_top.b0,die_area_um2,149572
 rim_top.b0,excepted_endpoints,774
 rim_top.b0,exceptions,18
-rim_top.b0,hold_slack_ns,0.003645
+rim_top.b0,hold_slack_ns,0.009407
 rim_top.b0,max_delays_ns,1
 rim_top.b0,period_ns,1
-rim_top.b0,power_mw,231.204
-rim_top.b0,setup_slack_ns,0.026307
+rim_top.b0,power_mw,231.706
+rim_top.b0,setup_slack_ns,0.02161
 rim_top.b0,synth_cells,6561
 rim_top.b0,timed_endpoints,14309
-rim_top.b0,wire_length_um,637742
+rim_top.b0,wire_length_um,643934

@@ -92,7 +92,9 @@ read them yet.
      - Placed timing of the top; flat timing once routed. The first flat
        run (R9, top with estimated wires) still misses: -163.8 ps into
        ``u_part3`` and -174.5 ps into ``u_part7`` at SS, both ending in the
-       SOS context latch, so the fix is not yet shown to work.
+       SOS context latch. Flat timing of the routed block gives +8.8 ps
+       (``u_part3``) to +270.0 ps on the stream inputs of every partition
+       at SS (R16).
    * - DR-11
      - Spares at 3% at insertion fall to about 2.5% after the tree and repair.
      - medium
@@ -242,8 +244,13 @@ read them yet.
        top's global route ended at +0.2 ps setup and +9.6 ps hold (R12).
        Settled in R13: the routed top's sign-off has setup +7.2 ps at SS,
        and flat timing gives +13.4 to +270.6 ps on the stream inputs of
-       every partition at SS.
-     - Top sign-off and flat timing, R13
+       every partition at SS. The top rebuilt on a new grid (R15) ended
+       0.6 ps short flat into ``u_part3`` while its own sign-off had
+       +14.5 ps, because the partition's Liberty view is 15 to 23 ps more
+       generous than its netlist. With 40 ps of setup margin at the
+       partitions' clock pins in the last ECO round, flat timing gives
+       +8.8 ps there (R16).
+     - Top sign-off and flat timing, R13 and R16
    * - R11-1
      - The parasitic extraction rewrites every wire of the database in order
        and drops the detailed router's patches. The partition's ECO

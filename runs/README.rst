@@ -533,3 +533,8 @@ R12 replaces ``rim_partition.10_eco.png`` with its own routed partition and adds
 ``rim_top.8_grt.png`` and the congestion maps ``rim_top.r11.congestion.png`` and
 ``rim_top.r12.congestion.png``. R11 added ``rim_partition.10_eco.png`` and ``rim_top.10_eco.png``, both levels
 after their ECO, drawn the same way.
+
+``.ci/run`` on a clean clone of ``a6c1a2d`` (2026-12-24, 20:32 to 21:08
+UTC, 35.2 minutes, rc 0) passed beside the top's flat timing runs and the
+B0 own checks. Later commits of R16 change documents, the run table and the
+pending list only.

@@ -214,7 +214,9 @@ FORCE:
 # SIGN-OFF
 # Both levels to GDS from their sources, then the command at each level and the
 # own scripts. Every step runs, and any failure fails the target.
-SIGNOFF_THREADS ?= 8
+# 12 threads: the top's last ECO round of R15 and R16 ran at 12, and a run
+# repeats exactly only at a fixed count.
+SIGNOFF_THREADS ?= 12
 OWN_CHECKS := $(CHECKS) b0_hooks
 
 # The partition's sign-off run goes beside the top's flow, which only reads the

@@ -337,8 +337,15 @@ No check misses on the R16 databases, so ``signoff/pending`` has been removed. T
      - Cause
    * - both
      - One ``make signoff`` from a clean checkout, and the release
-     - Not run
-     - Estimated at six hours or more at 8 threads
+     - First pass (R17): both levels rebuilt byte-identical to the judged
+       databases; partition and partition B0 SIGNOFF PASS
+     - The top's sign-off, the top's B0 and the own scripts are still to
+       run in the second pass
+   * - both
+     - ``make`` stopped during the top's ECO round 2 or 3
+     - Not met; seen by reading the flow (R17)
+     - Round 1 writes ``10_eco.odb`` before the later rounds, so the next
+       ``make`` takes it as the finished stage
    * - top
      - Margin of the stream inputs into ``u_part3``
      - +22.9 ps at the top's sign-off, +8.8 ps flat (R16)

@@ -487,6 +487,30 @@ not measured before those stages, and the table says so.
      - 0 router violations; DRC passes; LVS passes
      - 2,377.2
      - ``r16_view_margin.rst``
+   * - R17
+     - partition, A0 and B0
+     - ``make signoff`` in a clean clone of ``445c675``, first pass:
+       databases and views byte-identical to R13's; SIGNOFF PASS (28
+       checks, B0 29)
+     - +1.0
+     - 0
+     - +1.7 (FF)
+     - 0
+     - 0 router violations; DRC passes; LVS passes
+     - 6,273.9
+     - ``r17_clean_run.rst``
+   * - R17
+     - top
+     - same pass, sources to views and GDS: every database byte-identical
+       to R15's and, after ECO round 3, to R16's; stopped before the top's
+       sign-off run
+     - -13.4 with the margin (round 3, as R16)
+     - 
+     - +10.0 (FF)
+     - 0
+     - 0 router violations
+     - 
+     - ``r17_clean_run.rst``
 
 ``make ci`` on a clean clone of commit ``0f3d044`` (2026-12-22,
 16:56 to 17:16 UTC, 19.5 minutes) reproduced R5 and R6b exactly: partition
@@ -538,3 +562,6 @@ after their ECO, drawn the same way.
 UTC, 35.2 minutes, rc 0) passed beside the top's flat timing runs and the
 B0 own checks. Later commits of R16 change documents, the run table and the
 pending list only.
+
+``.ci/run`` on a clean clone of ``445c675`` (2026-12-24, 22:54 to 23:35
+UTC, 41.1 minutes, rc 0) passed beside R17's partition flow.

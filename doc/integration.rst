@@ -1,17 +1,20 @@
 Jhumar-RIM integration notes
 ============================
 
-Jhumar-RIM is delivered as one hard macro, ``rim_top``, of 594.59 x 250.83 um
-on ASAP7. It holds eight ``rim_partition`` instances (137.65 x 115.29 um each)
+Jhumar-RIM is delivered as one hard macro, ``rim_top``, of 595.03 x 251.37 um
+on ASAP7. It holds eight ``rim_partition`` instances (137.75 x 115.56 um each)
 in two rows of four and the top's own logic in the channels between them. The
 GDS has the partitions and the standard cells merged in, so the chip reads
 ``rim_top`` alone. The partition's views are handed over as well, for flat
 timing and for the ECO of the next stepping.
 
-The block is not signed off. Both levels and both steppings end SIGNOFF
-PASS, but in stage-by-stage runs rather than one ``make signoff`` from a
-clean checkout (see `Open misses`_). The figures below come from the R13
-partition and the R16 top unless a row says otherwise.
+Release 1.0 is commit ``c5b6c25``. Both levels and both steppings (A0 and
+B0) are signed off: ``signoff run --release`` ends SIGNOFF PASS on each of
+the four configurations, with the specification's locked limits compared
+(R17). R17's ``make signoff`` in a clean clone rebuilt both levels
+byte-identical to the R13 partition and the R16 top, so the figures below,
+which name the R13 partition and the R16 top, hold for release 1.0 as well
+(see `Open misses`_ for what that run did not see).
 
 Hand-off views
 --------------
@@ -325,7 +328,7 @@ and 1.01%, no placement, base-layer, pin or outline change against A0).
 Open misses
 -----------
 
-No check misses on the R16 databases, so ``signoff/pending`` has been removed. The
+No check misses on the R16 and R17 databases, so ``signoff/pending`` has been removed. The
 *Jhumar-RIM* README, section "What is open", lists what is still to run.
 
 .. list-table::
@@ -336,11 +339,12 @@ No check misses on the R16 databases, so ``signoff/pending`` has been removed. T
      - Best figure
      - Cause
    * - both
-     - One ``make signoff`` from a clean checkout, and the release
-     - First pass (R17): both levels rebuilt byte-identical to the judged
-       databases; partition and partition B0 SIGNOFF PASS
-     - The top's sign-off, the top's B0 and the own scripts are still to
-       run in the second pass
+     - B0's flat timing and IR sum, and the hand-off folders, in one
+       ``make signoff`` from a clean checkout
+     - R16 on the same B0 top database: flat +6.2 ps setup, +1.7 ps hold;
+       IR sum 1.249% and 1.457%. R17 passed every other step
+     - R17 was cut off by the machine's shutdown during B0's flat timing;
+       R18 repeats ``make signoff`` on the new machine
    * - both
      - ``make`` stopped during the top's ECO round 2 or 3
      - Not met; seen by reading the flow (R17)
@@ -356,5 +360,5 @@ No check misses on the R16 databases, so ``signoff/pending`` has been removed. T
      - No room for a later ECO on that leaf
    * - top
      - Port-register skew margin
-     - 49.25 ps against 50 ps (passes)
+     - 49.25 ps against 50 ps (passes; B0 49.41 ps, R17)
      - Little room for a later ECO at the bus stages' ports

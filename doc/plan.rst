@@ -804,10 +804,11 @@ The sequence states are now sampled every beat and held at the registered
 start beat, with the same values in the same cycles; the bench, coverage and
 mutants pass on it.
 
-The partition outline at 53% utilisation is 137.65 x 115.29 um (core 135.49 x
-113.13 um), and the die is 594.59 x 250.83 um, 2.37:1, from the floorplan
-stages of R10 (R8 and R9, before that change, had 137.16 x 114.75 um and
-592.65 x 249.75 um).
+The partition outline at 53% utilisation is 137.75 x 115.56 um (core 135.59 x
+113.40 um, 15,919 um2 of die), and the die is 595.03 x 251.37 um, 2.37:1
+(149,572 um2), from the floorplan stages of R13 and later, which release 1.0
+(R17) repeats. R10 had 137.65 x 115.29 um and 594.59 x 250.83 um; R8 and R9,
+before that change, had 137.16 x 114.75 um and 592.65 x 249.75 um.
 
 B0 stepping
 -----------

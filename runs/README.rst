@@ -511,6 +511,43 @@ not measured before those stages, and the table says so.
      - 0 router violations
      - 
      - ``r17_clean_run.rst``
+   * - R17
+     - top
+     - second pass in the same clone (``c5b6c25``): sign-off SIGNOFF PASS
+       (29 checks), static IR drop 0.79% and 1.00%; own scripts pass, flat
+       timing MET (+6.2 ps setup, +1.7 ps hold), IR sum 1.235% and 1.439%
+     - +21.8
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0 router violations; DRC passes; LVS passes
+     - 2,377.2
+     - ``r17_clean_run.rst``
+   * - R17
+     - top, B0
+     - same pass: B0 ECO byte-identical to R16's B0 (25 spare cells);
+       SIGNOFF PASS (30 checks); base-layer XOR clean at both levels; B0
+       flat timing, IR sum and hand-off folders not seen to end (machine
+       shut down)
+     - +21.6
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0 router violations; DRC passes; LVS passes
+     - 2,377.2
+     - ``r17_clean_run.rst``
+   * - R17
+     - both levels, A0 and B0
+     - ``signoff run --release`` on the four configurations of
+       ``c5b6c25``, locked limits compared: SIGNOFF PASS (29, 30, 30 and
+       31 checks); release 1.0
+     - +1.0 (partition), +21.8 (top)
+     - 0
+     - +1.7, +9.4 (FF)
+     - 0
+     - DRC passes; LVS passes
+     - 
+     - ``r17_clean_run.rst``, ``r17_release/``
 
 ``make ci`` on a clean clone of commit ``0f3d044`` (2026-12-22,
 16:56 to 17:16 UTC, 19.5 minutes) reproduced R5 and R6b exactly: partition

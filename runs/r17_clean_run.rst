@@ -1,7 +1,18 @@
-R17: make signoff from a clean clone, first pass
-================================================
+R17: make signoff from a clean clone, and release 1.0
+=====================================================
 
-R17 is the first pass of ``make signoff`` in a clean clone of ``445c675``
+R17 is one ``make signoff`` in a clean clone, run in two passes, and the
+``signoff run --release`` runs on the four configurations that it built.
+Both levels and both steppings end SIGNOFF PASS in the make run and in the
+release runs, and every own script that was seen to end passes. The make
+run's last steps (B0's flat timing and IR sum, the hand-off folders) were
+cut off when the machine was shut down; see the end of "Second pass".
+Release 1.0 stands for commit ``c5b6c25``.
+
+First pass
+----------
+
+R17 began with the first pass of ``make signoff`` in a clean clone of ``445c675``
 (the Makefile's default of 12 threads, the only change over R16's
 ``5a47395`` that reaches a build). The clone and its ``build/`` folder lie
 under ``/var/cache``; the run had an empty ``HOME`` and only ``PATH``,
@@ -15,8 +26,8 @@ this work had to be committed. The same clone takes the second pass: every
 stage that has ended is kept by its content signature, and the phony
 sign-off targets run again.
 
-What ran
---------
+What ran in the first pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +154,7 @@ Top ECO, round by round (R17, same figures as R15 and R16):
      - +10.0
 
 A weakness of the flow
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 The top's ECO rounds run inside one make stage, and round 1 writes
 ``10_eco.odb`` before round 2 starts. A run stopped during round 2 or 3
@@ -154,11 +165,179 @@ must have ``build/rim_top/10_eco.odb`` removed before it goes on. The flow
 has not been changed for it, because the change would rebuild the ECO stage
 of both levels.
 
-Not yet run
+
+Second pass
 -----------
 
-The top's sign-off run, the top's B0 ECO and sign-off, the own scripts on
-the routed databases (SLVT, utilisation, spares, floorplan and scan, B0
-hooks, clock report, scan shift, four-state, flat timing, IR sum), the
-base-layer XOR, B0's own scripts, the hand-off folders and
-``signoff run --release``.
+The clone was brought to ``c5b6c25``, whose changes over ``445c675`` are
+documents only (README, run table, this record, integration notes), and
+``make signoff`` ran again with the same environment from 04:24:42 UTC on
+2026-12-25. Every stage of both levels and the partition's B0 was kept by
+its content signature; the phony sign-off targets, the top's B0 and the own
+scripts ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (UTC)
+     - Result
+   * - ``signoff run signoff/rim_partition.toml``
+     - 04:24 to 05:02
+     - SIGNOFF PASS rim_partition, 28 checks
+   * - ``signoff run signoff/rim_partition.b0.toml``
+     - 04:25 to 05:07
+     - SIGNOFF PASS rim_partition.b0, 29 checks
+   * - ``signoff run signoff/rim_top.toml``
+     - 05:07 to 06:35 (DRC 5,270 s)
+     - SIGNOFF PASS rim_top, 29 checks
+   * - Top B0: ECO on the R17 top (12 threads), views, GDS
+     - 05:07 to 06:34 (ECO 05:07 to 06:31)
+     - routed database and netlist byte-identical to R16's B0
+   * - ``signoff run signoff/rim_top.b0.toml`` with the five flop names
+     - 06:34 to 07:48
+     - SIGNOFF PASS rim_top.b0, 30 checks
+   * - Own scripts, base-layer XOR, B0 own scripts, hand-off folders
+     - 07:48 until the machine was shut down (still running at 08:40)
+     - A0 own scripts, base-layer XOR, B0 spares, B0 scan shift and the
+       four-state run on B0 pass; B0 flat timing, B0 IR sum and the hand-off
+       folders not seen to end
+
+The ``lock`` check is not applicable in the clone, because the
+specification's locked limits are not beside it; the release runs below
+compare them. The top's B0 counts one check more than R16's (``record``,
+now that the run table of figures holds B0's rows).
+
+The top's B0 files against R16's B0 (first 12 hex digits of SHA-256):
+``b0/rim_top/10_eco.odb`` ``6276692df8f8`` and ``b0/rim_top/10_eco.v``
+``c766670f74de``, equal to R16's; ``rim_top_SS.lib`` ``be8d7f66706b``, equal.
+The ECO's table of spare cells (``b0_spares.tsv``) lists the same cells at
+the same places; in three rows the tapped nets are listed in another order.
+
+Figures of the second pass, from ``report.json`` of each run and the own
+scripts' logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Partition B0
+     - Top
+     - Top B0
+   * - Setup at SS (ps)
+     - +1.0
+     - +1.0
+     - +21.8
+     - +21.6
+   * - Hold at FF (ps)
+     - +1.7
+     - +1.7
+     - +9.4
+     - +9.4
+   * - Static IR drop, worst rail
+     - 0.44%
+     - 0.44%
+     - 1.00% (VSS; VDD 0.79%)
+     - 1.01%
+   * - Power (mW)
+     - 26.93
+     - 27.42
+     - 227.61
+     - 231.71
+   * - Clock-pin slew at TT, worst (ps)
+     - 59.87
+     - 59.87
+     - 50.57
+     - 50.57
+   * - Port-register skew (ps)
+     - 22.2
+     - 22.2
+     - 49.25
+     - 49.41
+   * - DRC
+     - clean (16,366 stock markers)
+     - clean (16,368)
+     - clean (564,483)
+     - clean (564,582)
+   * - Lines / branches covered
+     - 98.0% / 96.0%
+     - 97.3% / 95.6%
+     - 98.4% / 97.0%
+     - 97.9% / 96.8%
+   * - Mutants caught, all / control
+     - 96.7% / 95.0%
+     - 96.7% / 95.0%
+     - 93.3% / 85.0%
+     - 93.3% / 80.0%
+
+Own scripts on the routed databases (``make own-checks``): SLVT share 17.0%
+(partition) and 4.5% (top), utilisation 55.0% and 87.5% (the top's
+partitions counted as macros), spares 3.40% and 6.44% with every tile
+covered, floorplan and scan checks, B0 hooks, the clock report and the scan
+shift simulation pass at both levels, and the four-state run passes. Flat
+timing across both levels: FLAT-TIMING MET, func setup +6.2 ps at SS
+(``u_part3`` stream inputs +8.8 ps), hold +1.7 ps at FF, shift setup
++203.1 ps, hold +1.7 ps, the same as R16. IR sum: VDD 0.793% + 0.442% =
+1.235%, VSS 0.997% + 0.442% = 1.439% (at most 2%), met. Base-layer XOR of
+A0 and B0: clean at both levels, 31 layers, 16,617,448 shapes in the
+partition and 300,945,844 at the top. B0's own scripts: 12 spare cells used
+in 8 groups of the partition, 25 in 9 groups of the top; scan shift on
+both B0 netlists and the four-state run on B0's RTL pass.
+
+The second pass did not end. The machine that held the clone was shut
+down while B0's flat timing ran, after 08:40 UTC, and the clone and its
+``build/`` folder went with it, the run's log included. B0's flat timing,
+B0's IR sum and the hand-off folders of this pass were therefore not seen
+to end, and no figure of theirs is given for R17. On the same B0 top
+database (``b0/rim_top/10_eco.odb`` ``6276692df8f8``) and equal partition
+B0 netlist and Liberty, R16's B0 own checks gave flat timing +6.2 ps setup
+at SS and +1.7 ps hold at FF (``u_part3`` stream inputs +9.9 ps) and an IR
+sum of 1.249% and 1.457%, and wrote the B0 hand-off folder of the top
+(record "R16: partition view margin at the top", section "B0 on R16's
+top"). R18 repeats the whole
+``make signoff`` in a clean clone on the new machine.
+
+Release runs
+------------
+
+``signoff run --release`` ran on the four configurations from a checkout
+of ``c5b6c25`` beside the specification's locked limits, reading the
+clone's ``build/`` folder (the checkout's ``build`` is a link to it), each
+run into its own folder. The top's B0 run takes the five flop names from
+the ECO's table, as ``make b0-signoff-top`` does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Time (UTC), threads
+     - Verdict
+   * - ``rim_partition``
+     - 05:06 to 06:04, 8
+     - SIGNOFF PASS, 29 checks
+   * - ``rim_partition.b0``
+     - 06:08 to 06:55, 8
+     - SIGNOFF PASS, 30 checks
+   * - ``rim_top``
+     - 07:01 to 08:21, 8
+     - SIGNOFF PASS, 30 checks
+   * - ``rim_top.b0``
+     - 06:41 to 08:25, 6
+     - SIGNOFF PASS, 31 checks
+
+Each release run passed ``lock`` (the configurations' limits equal the
+locked ones) and ``record`` (17 of 17 main figures within 2% of
+``runs/signoff.csv``), listed nothing in ``not_run``, and gave the same
+figures as the make run. Checks not applicable: ``antenna`` (the kit has no
+antenna rules), ``rebuilt`` (no committed view), ``faults`` (no
+project-specific fault listed), ``frozen`` for A0 (nothing frozen) and
+``levels`` for the partition (no hardened block inside). The command's
+lines, notes included, are in ``r17_release/``.
+
+What the runs leave out, as the command notes it: DRC ran on 36 of the
+partition's 168 windows and 312 of the top's 1,560 windows; LVS traces the
+GDS's metal and vias to the cells' pins and extracts no device (the kit has
+no LVS deck), and does not look inside the partitions at the top; the
+SRAMs' power is what their Liberty states; static IR drop assumes ideal
+supplies at the bump points.

@@ -55,6 +55,7 @@
       "+test=pullin",
       "+test=reconfig",
       "+test=framing",
+      "+test=flush_race",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=apply",

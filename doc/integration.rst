@@ -11,10 +11,12 @@ timing and for the ECO of the next stepping.
 Release 1.0 is commit ``c5b6c25``. Both levels and both steppings (A0 and
 B0) are signed off: ``signoff run --release`` ends SIGNOFF PASS on each of
 the four configurations, with the specification's locked limits compared
-(R17). R17's ``make signoff`` in a clean clone rebuilt both levels
-byte-identical to the R13 partition and the R16 top, so the figures below,
-which name the R13 partition and the R16 top, hold for release 1.0 as well
-(see `Open misses`_ for what that run did not see).
+(R17). R18's ``make signoff`` in a clean clone of ``c5b6c25``, run through
+without a stop, rebuilt both levels and both steppings byte-identical to
+the R13 partition, the R16 top and their B0, and passed every step, so the
+figures below, which name the R13 partition and the R16 top, hold for
+release 1.0 as well. The hand-off folders that it wrote name ``c5b6c25`` in
+their manifests.
 
 Hand-off views
 --------------
@@ -328,7 +330,7 @@ and 1.01%, no placement, base-layer, pin or outline change against A0).
 Open misses
 -----------
 
-No check misses on the R16 and R17 databases, so ``signoff/pending`` has been removed. The
+No check misses on the R16, R17 and R18 databases, so ``signoff/pending`` has been removed. The
 *Jhumar-RIM* README, section "What is open", lists what is still to run.
 
 .. list-table::
@@ -338,13 +340,17 @@ No check misses on the R16 and R17 databases, so ``signoff/pending`` has been re
      - Item
      - Best figure
      - Cause
-   * - both
-     - B0's flat timing and IR sum, and the hand-off folders, in one
-       ``make signoff`` from a clean checkout
-     - R16 on the same B0 top database: flat +6.2 ps setup, +1.7 ps hold;
-       IR sum 1.249% and 1.457%. R17 passed every other step
-     - R17 was cut off by the machine's shutdown during B0's flat timing;
-       R18 repeats ``make signoff`` on the new machine
+   * - top, B0
+     - ``flush_race`` in the B0 bench
+     - Mutants 28 of 30, 16 of 20 in control (passes); survivor 99, a
+       withdrawn flush in ``u_part4`` made a full flush (R18)
+     - The B0 bench holds the command's most of 12 runs; the partition's
+       B0 bench runs ``flush_race``
+   * - partition
+     - Mutant survivors 22 and 98
+     - 29 of 30, 19 of 20 in control (passes)
+     - No case sits at the power estimate's threshold; nothing checks the
+       clock-gate enable
    * - both
      - ``make`` stopped during the top's ECO round 2 or 3
      - Not met; seen by reading the flow (R17)

@@ -548,6 +548,31 @@ not measured before those stages, and the table says so.
      - DRC passes; LVS passes
      - 
      - ``r17_clean_run.rst``, ``r17_release/``
+   * - R18
+     - both levels, A0 and B0
+     - ``make signoff`` in a clean clone of ``c5b6c25`` on a new machine,
+       without a stop (4 h 5 min): files byte-identical to R17's; SIGNOFF
+       PASS on all four (28, 29, 29, 30 checks); every own script passes
+       (flat timing MET for A0 and B0, IR sum 1.235/1.439% and
+       1.249/1.457%); four hand-off folders
+     - +1.0 (partition), +21.8 (top)
+     - 0
+     - +1.7, +9.4 (FF)
+     - 0
+     - DRC passes; LVS passes
+     - 6,273.9 (partition), 2,377.2 (top)
+     - ``r18_make_signoff.rst``
+   * - R18
+     - partition, B0
+     - ``signoff run --release`` on ``1799aea`` (``flush_race`` added to
+       the B0 bench), locked limits compared: SIGNOFF PASS, 30 checks
+     - +0.96
+     - 0
+     - +1.7 (FF)
+     - 0
+     - DRC passes; LVS passes
+     - 6,273.9
+     - ``r18_make_signoff.rst``
 
 ``make ci`` on a clean clone of commit ``0f3d044`` (2026-12-22,
 16:56 to 17:16 UTC, 19.5 minutes) reproduced R5 and R6b exactly: partition
@@ -602,3 +627,7 @@ pending list only.
 
 ``.ci/run`` on a clean clone of ``445c675`` (2026-12-24, 22:54 to 23:35
 UTC, 41.1 minutes, rc 0) passed beside R17's partition flow.
+
+``.ci/run`` on a clean clone of ``f23bef6`` (2026-12-25, 09:04 to 09:26
+UTC, 21.8 minutes, rc 0), on the new machine, passed beside R18's
+partition flow.

@@ -295,8 +295,11 @@ B0 netlist and Liberty, R16's B0 own checks gave flat timing +6.2 ps setup
 at SS and +1.7 ps hold at FF (``u_part3`` stream inputs +9.9 ps) and an IR
 sum of 1.249% and 1.457%, and wrote the B0 hand-off folder of the top
 (record "R16: partition view margin at the top", section "B0 on R16's
-top"). R18 repeats the whole
-``make signoff`` in a clean clone on the new machine.
+top"). R18 repeated the whole
+``make signoff`` in a clean clone on the new machine without a stop, and
+every step passed, B0's flat timing, IR sum and hand-off folders included,
+with the same files (record "R18: make signoff from a clean clone on a new
+machine").
 
 Release runs
 ------------

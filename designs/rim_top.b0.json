@@ -70,7 +70,7 @@
       "+test=fabric_reset",
       "+test=apply",
       "+test=bus",
-      "+test=saturation"
+      "+test=flush_race_saturation"
     ]
   },
   "spec": "doc/plan.rst",

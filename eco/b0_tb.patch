@@ -1,6 +1,6 @@
 diff -ruN a/tb/rim_tb.sv b/tb/rim_tb.sv
---- a/tb/rim_tb.sv	2026-12-24 00:54:48.437322814 +0000
-+++ b/tb/rim_tb.sv	2026-12-24 00:54:48.440207614 +0000
+--- a/tb/rim_tb.sv	2026-12-25 13:03:21.154135492 +0000
++++ b/tb/rim_tb.sv	2026-12-25 13:03:21.156505228 +0000
 @@ -35,6 +35,7 @@
  
    localparam int ST_BUSY       = 0;
@@ -187,11 +187,18 @@ diff -ruN a/tb/rim_tb.sv b/tb/rim_tb.sv
    task automatic run_apply();
      int          id;
      ahb_req_t    r;
-@@ -1890,6 +2012,7 @@
+@@ -1890,6 +2012,14 @@
        "fabric_reset": run_fabric_reset();
        "apply":        run_apply();
        "bus":          run_bus();
 +      "saturation":   run_saturation();
++      // The top's B0 bench holds the sign-off command's most of 12 runs, so flush_race and saturation share
++      // one run there. flush_race counts every flush from power-up, so it goes first; saturation counts its
++      // flushes from its own load.
++      "flush_race_saturation": begin
++        run_flush_race();
++        run_saturation();
++      end
        default:        fail($sformatf("unknown run %s", run_name));
      endcase
      finish_run();

@@ -340,12 +340,6 @@ No check misses on the R16, R17 and R18 databases, so ``signoff/pending`` has be
      - Item
      - Best figure
      - Cause
-   * - top, B0
-     - ``flush_race`` in the B0 bench
-     - Mutants 28 of 30, 16 of 20 in control (passes); survivor 99, a
-       withdrawn flush in ``u_part4`` made a full flush (R18)
-     - The B0 bench holds the command's most of 12 runs; the partition's
-       B0 bench runs ``flush_race``
    * - partition
      - Mutant survivors 22 and 98
      - 29 of 30, 19 of 20 in control (passes)

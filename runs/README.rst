@@ -573,6 +573,19 @@ not measured before those stages, and the table says so.
      - DRC passes; LVS passes
      - 6,273.9
      - ``r18_make_signoff.rst``
+   * - R18
+     - both levels, B0
+     - ``flush_race`` and ``saturation`` in one run of the top's B0 bench
+       (``47c2947``): top B0 mutants 28 of 30, 17 of 20 in control
+       (survivor 99 killed); ``signoff run --release`` of both B0
+       configurations on ``47c2947``: SIGNOFF PASS (30 and 31 checks)
+     - +0.96 (partition), +21.6 (top)
+     - 0
+     - +1.7, +9.4 (FF)
+     - 0
+     - DRC passes; LVS passes
+     - 
+     - ``r18_make_signoff.rst``
 
 ``make ci`` on a clean clone of commit ``0f3d044`` (2026-12-22,
 16:56 to 17:16 UTC, 19.5 minutes) reproduced R5 and R6b exactly: partition

@@ -199,30 +199,47 @@ the locked limits compared, ended SIGNOFF PASS, 30 checks (12:42 to 13:01
 UTC, 6 threads; lines in ``r18_make_signoff/``), with the same figures and
 the same two mutant survivors as before.
 
-The top's B0 bench already holds 12 runs (A0's 12 less ``flush_race``, plus
-``saturation``), so the run cannot be added there; a design file with 13
-runs fails the command's ``design`` check (``bench/runs: 13 runs (at most
-12)``, seen in a trial on the R18 build). In the top's B0 mutant run this
-leaves survivor 99 (control): bit 1 of the flow state after a withdrawn
+The top's B0 bench already held 12 runs (A0's 12 less ``flush_race``, plus
+``saturation``), so the run could not simply be added there: a design file
+with 13 runs fails the command's ``design`` check (``bench/runs: 13 runs (at
+most 12)``, seen in a trial on the R18 build). In the top's B0 mutant run
+this left survivor 99 (control): bit 1 of the flow state after a withdrawn
 flush stuck at 1 in ``u_part4``, which turns the withdrawal into a full
-flush while ``s_tready`` is high. By reading ``flush_race``, it would
-fail on that behaviour: it checks on all eight streams the one-cycle
-``tready`` drop and one more flush after the race symbol, which the
-mutant's flush takes away. This has not been run against the mutant. The
-B0 top's
-mutant score stays 93.3% of all and 80.0% of control mutants against the
-limits of 26 of 30 and 14 of 20.
+flush while ``s_tready`` is high.
+
+Commit ``47c2947`` gives B0's bench patch the run
+``+test=flush_race_saturation``: ``flush_race`` from power-up (it counts
+every flush from there), then ``saturation`` (it counts its flushes from its
+own load), and the top's B0 design file takes it in place of
+``saturation``, so the bench keeps 12 runs. On the R18 build:
+
+- ``--only design,bench``: pass; the combined run took 85,361 cycles, the
+  sum of the two runs apart (33,981 and 51,691), with 0 mismatches, and the
+  bench's runs 49 s in all (over the 40 s that the command notes).
+- The same run on A0's RTL fails, in the race part (B0's expected outputs)
+  and at every saturation flag read (``saturation flag 0 after symbol 4
+  (ENABLE 0x24), expected 1`` and on), as a bad input should.
+- ``--only mutants,coverage`` (12 threads, 478 s): coverage passes;
+  mutants 28 of 30 and 17 of 20 in control, survivor 99 killed. The five
+  left (9, 26, 98, 101, 103) are the ones that the verification plan
+  describes as changing nothing at the ports.
+
+``signoff run --release`` on ``47c2947`` against the R18 build, with the
+locked limits compared, for both B0 configurations (the bench patch is an
+input of both): both ended SIGNOFF PASS: ``rim_partition.b0``
+30 checks (13:20 to 13:41 UTC, 6 threads) and ``rim_top.b0`` 31 checks
+(13:20 to 13:49 UTC, 9 threads, the five flop names from the ECO's table),
+each with ``lock`` and ``record`` (17 of 17) passing and the same figures as
+before; the top's B0 mutants 28 of 30 and 17 of 20, its bench's runs 42 s
+in all. Lines in ``r18_make_signoff/``.
 
 What is open
 ------------
 
-- The top's B0 bench lacks ``flush_race`` (above). A run that takes both
-  ``saturation`` and ``flush_race``, with a core reset between them, in B0's
-  bench patch would close it within 12 runs; it has not been written.
 - The partition configuration's two mutant survivors, 22 (``power_a[2]`` of
   the tracking loop's power estimate stuck at 0) and 98 (``win_cnt[0]`` of
-  the gate window stuck at 1 in its count-down), in A0 and B0 alike, were
-  not described in the verification plan until now; see its section
-  "Mutants".
+  the gate window stuck at 1 in its count-down), in A0 and B0 alike, have
+  no test that catches them; the verification plan's section "Mutants"
+  now describes them.
 - A stop of ``make`` during the top's ECO round 2 or 3 still leaves round
   1's ``10_eco.odb`` (R17); R18 did not stop.

@@ -644,3 +644,5 @@ UTC, 41.1 minutes, rc 0) passed beside R17's partition flow.
 ``.ci/run`` on a clean clone of ``f23bef6`` (2026-12-25, 09:04 to 09:26
 UTC, 21.8 minutes, rc 0), on the new machine, passed beside R18's
 partition flow.
+A clean clone of ``f4b3a60`` (13:49 to 14:08 UTC) passed in 18.4 minutes,
+rc 0, on an otherwise idle machine.

@@ -1,35 +1,35 @@
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
---- a/model/gen_cases.py	2026-12-23 15:12:41.270595988 +0000
-+++ b/model/gen_cases.py	2026-12-23 15:51:51.545616899 +0000
-@@ -11,7 +11,7 @@
- import rim_model as rim
+--- a/model/gen_cases.py	2026-12-25 21:37:38.709901450 +0000
++++ b/model/gen_cases.py	2026-12-25 21:37:38.907982876 +0000
+@@ -12,7 +12,7 @@
  
  SUBCARRIER_SPACING = 30e3
+ FRAME_SYMBOLS = 20 * 14
 -CASES_DIR = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 +CASES_DIR = pathlib.Path(__file__).resolve().parent.parent / "cases"
  
  
  # AGGRESSOR SEQUENCE
-@@ -69,6 +69,8 @@
-     second_flush: int = 0
-     pattern: str = "smooth"
-     drift: float = 0.0
+@@ -75,6 +75,8 @@
+     burst_beats: int = 24
+     threshold_rbs: tuple = ()
+     threshold_symbol: int = 0
 +    turn_symbol: int = 0
 +    schedule: tuple = ()
  
  
  def delay_to_slope(delay):
-@@ -132,6 +134,8 @@
-         antenna_symbols = []
-         for antenna in range(antennas):
-             gain = np.repeat(channel[antenna], rim.RB_SIZE)
+@@ -155,6 +157,8 @@
+                 start = rim.applied_band_start(config.band)
+                 for rb, factor in turns.items():
+                     gain[rim.RB_SIZE * (start + rb):rim.RB_SIZE * (start + rb + 1)] *= factor
 +            if case.turn_symbol and k >= case.turn_symbol:
 +                gain = -gain
              interference = case.amplitude * gain * sequence / np.sqrt(2) * ramp
-             data = data_level * (rng.choice(constellation, rim.SUBCARRIERS)
-                                  + 1j * rng.choice(constellation, rim.SUBCARRIERS))
-@@ -218,6 +222,43 @@
-     return inputs, outputs, occasions, partition
+ 
+             # A burst symbol repeats the first beats of the symbol, each time with new data and noise
+@@ -347,6 +351,43 @@
+     return differ
  
  
 +def run_schedule(case, verbose=True):
@@ -72,7 +72,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  def format_occasion(name, occasion):
      text = f"{name:9s} symbol {occasion['symbol']} antenna {occasion['antenna']}"
      if not occasion["cancelled"]:
-@@ -254,7 +295,18 @@
+@@ -383,7 +424,18 @@
  
  
  def cases():
@@ -91,7 +91,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          Case("converge", base_config(band=40, scramble=421, delay=delay_to_slope(3.0e-6)),
               symbols=6, true_delay=3.1e-6, seed=11),
          Case("band0", base_config(band=0, antennas=1, scramble=77, symlen=6900,
-@@ -277,7 +329,7 @@
+@@ -406,7 +458,7 @@
               second_symbol=3, second_flush=0),
          Case("workload", base_config(enable=0xFF, band=88, antennas=7, scramble=123,
                                       symlen=26600, delay=delay_to_slope(2.0e-6)),
@@ -100,22 +100,20 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          Case("fullscale", base_config(band=40, scramble=345, loop=0x00000502),
               symbols=4, true_delay=0.0, seed=81, amplitude=41000.0, data_db=-60.0, noise_db=-70.0,
               pattern="fullscale"),
-@@ -288,9 +340,12 @@
-     ]
+@@ -442,9 +494,11 @@
+     return words
  
  
 -def write_case(case, inputs, outputs, directory):
 +def write_case(case, inputs, outputs, directory, schedule=None):
      directory.mkdir(parents=True, exist_ok=True)
--    for suffix, words in (("cfg", config_words(case)), ("in", inputs), ("out", outputs)):
-+    files = [("cfg", config_words(case)), ("in", inputs), ("out", outputs)]
+     files = [("cfg", config_words(case)), ("in", inputs), ("out", outputs)]
 +    if schedule is not None:
 +        files.append(("enable", schedule))
-+    for suffix, words in files:
-         path = directory / f"{case.name}.{suffix}.hex"
-         path.write_text("".join(f"{int(word) & 0xFFFFFFFF:08x}\n" for word in words))
- 
-@@ -317,6 +372,12 @@
+     if case.burst_symbols:
+         files.append(("user", symbol_flags(case)))
+     for suffix, words in files:
+@@ -474,6 +528,12 @@
          if arguments.loop is not None:
              overrides["config"] = replace(case.config, loop=arguments.loop)
          case = replace(case, **overrides)
@@ -125,12 +123,12 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +                write_case(case, inputs, outputs, arguments.out, schedule)
 +            print(f"SUMMARY {case.name}: {sum(word >> 8 for word in schedule)} symbols clipped")
 +            continue
-         inputs, outputs, occasions, _ = run_case(case, verbose=not arguments.quiet)
-         if not overrides:
-             write_case(case, inputs, outputs, arguments.out)
+         turns = threshold_turns(case, not arguments.quiet) if case.threshold_rbs else None
+         inputs, outputs, occasions, _ = run_case(case, verbose=not arguments.quiet, turns=turns)
+         if turns:
 diff -ruN a/model/rim_model.py b/model/rim_model.py
---- a/model/rim_model.py	2026-12-23 15:12:41.270641036 +0000
-+++ b/model/rim_model.py	2026-12-23 15:14:13.523329101 +0000
+--- a/model/rim_model.py	2026-12-25 21:37:38.727949221 +0000
++++ b/model/rim_model.py	2026-12-25 21:37:38.763166771 +0000
 @@ -14,6 +14,7 @@
  SEED_OFFSET = 1600
  RESIDUAL_MAX = (1 << 24) - 1
@@ -139,7 +137,7 @@ diff -ruN a/model/rim_model.py b/model/rim_model.py
  SEQUENCE_MASK = (1 << 31) - 1
  MEAN_RBS = 64
  MEAN_SHIFT = 6
-@@ -333,6 +334,7 @@
+@@ -341,6 +342,7 @@
          self.context = None
          self.events = []
          self.records = []
@@ -147,7 +145,7 @@ diff -ruN a/model/rim_model.py b/model/rim_model.py
  
      def flush(self, context):
          self.store.clear()
-@@ -466,9 +468,17 @@
+@@ -474,9 +476,17 @@
          oq = sat16(xq - rq)
          self.sum_residual += oi * oi + oq * oq
  
@@ -167,9 +165,9 @@ diff -ruN a/model/rim_model.py b/model/rim_model.py
      def _close_rb(self, rb):
          ci, cq, residual, count = self.current
 diff -ruN a/model/test_model.py b/model/test_model.py
---- a/model/test_model.py	2026-12-23 15:12:41.270743101 +0000
-+++ b/model/test_model.py	2026-12-23 15:14:22.357324853 +0000
-@@ -370,7 +370,7 @@
+--- a/model/test_model.py	2026-12-25 21:37:38.746325288 +0000
++++ b/model/test_model.py	2026-12-25 21:37:38.766592604 +0000
+@@ -393,7 +393,7 @@
      config = rim.Config(enable=1, band=band_start, antennas=0, smooth=3, loop=0x00000502,
                          delay=slope_index << 14, scramble=77, symmask=0x3FFF)
      partition = rim.Partition()
@@ -178,7 +176,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
          context = rim.symbol_context(config, 0, 0, symbol, 1)
          beats, wanted = tone_symbol(0, symbol, 77, band_start, rb, complex(3000, -1800), slope_index)
          outputs = rim.run_symbol(partition, context, symbol, beats)
-@@ -390,8 +390,8 @@
+@@ -413,8 +413,8 @@
      check_unit_gain(residual, wanted)
      power = sum(abs(x) ** 2 for x in wanted)
      assert 10 * math.log10(sum(abs(r) ** 2 for r in residual) / power) < -40
@@ -189,7 +187,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
  
  
  def test_unit_gain_rejects_gain_of_two(monkeypatch):
-@@ -554,3 +554,77 @@
+@@ -577,3 +577,77 @@
      assert [record.acquisition for record in partition.records] == [True, False, False, False, True]
      assert outputs == beats
      assert all(partition.stored_word(0, rb) == 0 for rb in range(rim.NUM_RB))

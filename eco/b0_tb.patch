@@ -1,7 +1,7 @@
 diff -ruN a/tb/rim_tb.sv b/tb/rim_tb.sv
---- a/tb/rim_tb.sv	2026-12-25 13:03:21.154135492 +0000
-+++ b/tb/rim_tb.sv	2026-12-25 13:03:21.156505228 +0000
-@@ -35,6 +35,7 @@
+--- a/tb/rim_tb.sv	2026-12-25 20:50:26.074828876 +0000
++++ b/tb/rim_tb.sv	2026-12-25 20:50:26.136193228 +0000
+@@ -37,6 +37,7 @@
  
    localparam int ST_BUSY       = 0;
    localparam int ST_CORE_RESET = 1;
@@ -9,16 +9,16 @@ diff -ruN a/tb/rim_tb.sv b/tb/rim_tb.sv
    localparam int ST_APPLY_DROP = 3;
  
    localparam logic [31:0] CTRL_APPLY = 32'd1;
-@@ -184,6 +185,8 @@
+@@ -188,6 +189,8 @@
    logic [32:0] cfg_mem [0:31];
    logic [32:0] in_mem  [0:MAX_BEATS-1];
    logic [32:0] out_mem [0:MAX_BEATS-1];
 +  logic [32:0] enable_mem [0:MAX_SYMBOLS];  // ENABLE a symbol, and bit 8 where the model clips
 +  bit          by_schedule = 1'b0;
    logic [31:0] got_mem [0:MAX_BEATS-1];
-   string       loaded_case = "";
- 
-@@ -723,12 +726,12 @@
+   logic [8:0]  user_mem [0:MAX_BEATS-1];   // tuser, tlast in bit 5, first beat of a case symbol in bit 6
+   int          sym_start [0:MAX_SYMBOLS];
+@@ -738,12 +741,12 @@
    endfunction
  
    task automatic load_case(string name, output case_t c, output bit ok);
@@ -33,7 +33,7 @@ diff -ruN a/tb/rim_tb.sv b/tb/rim_tb.sv
        return;
      end
      $readmemh({base, ".cfg.hex"}, cfg_mem);
-@@ -783,6 +786,7 @@
+@@ -827,6 +830,7 @@
    function automatic int want_mode(case_t c, int p, int k);
      bit first = c.enable[p];
      bit second = (c.k2 > 0) ? c.enable2[p] : first;
@@ -41,8 +41,8 @@ diff -ruN a/tb/rim_tb.sv b/tb/rim_tb.sv
      if (!first && !second) return 0;
      if (first && second) return 1;
      if (first) return (k < c.k2) ? 1 : 0;
-@@ -1037,17 +1041,41 @@
-     run_case("fullscale", 0, -1, 1'b1, 8'hFF);
+@@ -1088,17 +1092,41 @@
+     run_case("threshold", 0, -1, 1'b0, 8'hFF);
    endtask
  
 +  // The three-symbol band cases never reach a count of two, so the count cases take their place at
@@ -86,7 +86,7 @@ diff -ruN a/tb/rim_tb.sv b/tb/rim_tb.sv
    task automatic run_pullin();
      watchdog_ns = 100000.0;
      run_case("pullin", 0, -1, 1'b1, 8'hFF);
-@@ -1631,6 +1659,100 @@
+@@ -1783,6 +1811,100 @@
      case_summary(c);
    endtask
  
@@ -187,7 +187,7 @@ diff -ruN a/tb/rim_tb.sv b/tb/rim_tb.sv
    task automatic run_apply();
      int          id;
      ahb_req_t    r;
-@@ -1890,6 +2012,14 @@
+@@ -2042,6 +2164,14 @@
        "fabric_reset": run_fabric_reset();
        "apply":        run_apply();
        "bus":          run_bus();

@@ -11,6 +11,7 @@ import numpy as np
 import rim_model as rim
 
 SUBCARRIER_SPACING = 30e3
+FRAME_SYMBOLS = 20 * 14
 CASES_DIR = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 
@@ -69,6 +70,11 @@ class Case:
     second_flush: int = 0
     pattern: str = "smooth"
     drift: float = 0.0
+    first_air: int = 0
+    burst_symbols: tuple = ()
+    burst_beats: int = 24
+    threshold_rbs: tuple = ()
+    threshold_symbol: int = 0
 
 
 def delay_to_slope(delay):
@@ -93,7 +99,8 @@ def config_words(case):
             first.delay, first.scramble, first.symmask, first.symlen,
             case.symbols, case.second_symbol if case.second else 0,
             second.enable, second.band, second.smooth, second.loop,
-            second.scramble, case.second_flush if case.second else 0]
+            second.scramble, case.second_flush if case.second else 0] \
+        + ([case.first_air] if case.first_air else [])
 
 
 def channel_pattern(case, rng, channel):
@@ -102,6 +109,13 @@ def channel_pattern(case, rng, channel):
         rb = np.arange(rim.RBS)
         angle = np.pi / 2 * (rb % 4) + rng.uniform(-0.08, 0.08, size=(channel.shape[0], rim.RBS))
         return np.exp(1j * angle)
+    if case.threshold_rbs:
+        # The RB after each threshold RB carries no interference, so only the pair before it can qualify
+        start = rim.applied_band_start(case.config.band)
+        pattern = channel.copy()
+        for rb in case.threshold_rbs:
+            pattern[:, start + rb + 1] = 0.0
+        return pattern
     if case.pattern != "adjacent":
         return channel
     pattern = channel.copy()
@@ -114,7 +128,12 @@ def channel_pattern(case, rng, channel):
 
 # STIMULUS
 
-def stimulus(case):
+def air_symbol(case, k):
+    air = (case.first_air + k) % FRAME_SYMBOLS
+    return air // 14, air % 14
+
+
+def stimulus(case, turns=None):
     rng = np.random.default_rng(case.seed)
     antennas = case.config.antennas + 1
     channel = channel_pattern(case, rng, multipath_channel(rng, antennas, case.spread))
@@ -126,17 +145,26 @@ def stimulus(case):
     symbols = []
     for k in range(case.symbols):
         config = second_config(case) if case.second and k >= case.second_symbol else case.config
-        sequence = reference_symbols(k // 14, k % 14, config.scramble & 0xFFFF)
+        sequence = reference_symbols(*air_symbol(case, k), config.scramble & 0xFFFF)
         true_slope = SUBCARRIER_SPACING * (case.true_delay + k * case.drift)
         ramp = np.exp(-2j * np.pi * np.mod(true_slope * subcarrier, 1.0))
         antenna_symbols = []
         for antenna in range(antennas):
             gain = np.repeat(channel[antenna], rim.RB_SIZE)
+            if turns and k >= case.threshold_symbol:
+                start = rim.applied_band_start(config.band)
+                for rb, factor in turns.items():
+                    gain[rim.RB_SIZE * (start + rb):rim.RB_SIZE * (start + rb + 1)] *= factor
             interference = case.amplitude * gain * sequence / np.sqrt(2) * ramp
-            data = data_level * (rng.choice(constellation, rim.SUBCARRIERS)
-                                 + 1j * rng.choice(constellation, rim.SUBCARRIERS))
-            noise = noise_level / np.sqrt(2) * (rng.normal(size=rim.SUBCARRIERS)
-                                                + 1j * rng.normal(size=rim.SUBCARRIERS))
+
+            # A burst symbol repeats the first beats of the symbol, each time with new data and noise
+            size = case.burst_beats if k in case.burst_symbols else rim.SUBCARRIERS
+            repeats = rim.SUBCARRIERS // size if k in case.burst_symbols else 1
+            interference = np.tile(interference[:size], repeats)
+            data = data_level * (rng.choice(constellation, size * repeats)
+                                 + 1j * rng.choice(constellation, size * repeats))
+            noise = noise_level / np.sqrt(2) * (rng.normal(size=size * repeats)
+                                                + 1j * rng.normal(size=size * repeats))
             total = interference + data + noise
             quantised = np.round(total.real) + 1j * np.round(total.imag)
             if np.max(np.abs(quantised.real)) > 32767 or np.max(np.abs(quantised.imag)) > 32767:
@@ -146,10 +174,23 @@ def stimulus(case):
     return symbols
 
 
+def beat_flags(case, k, beats):
+    # (tlast, tuser) of every beat. A burst symbol restarts with an SOS every burst_beats beats.
+    symbol = air_symbol(case, k)[1]
+    if k in case.burst_symbols:
+        return [(0, symbol << 1 | (n % case.burst_beats == 0)) for n in range(beats)]
+    return [(int(n % rim.SUBCARRIERS == rim.SUBCARRIERS - 1), symbol << 1 | (n == 0)) for n in range(beats)]
+
+
+def run_beats(partition, context, words, flags):
+    partition.idle_cycle(context)
+    return [partition.beat(data, last, user, context) for data, (last, user) in zip(words, flags)]
+
+
 def to_words(samples):
     i = samples.real.astype(np.int64) & 0xFFFF
     q = samples.imag.astype(np.int64) & 0xFFFF
-    return list((q << 16) | i)
+    return [int(word) for word in (q << 16) | i]
 
 
 def from_words(words):
@@ -168,8 +209,8 @@ def lowest_enabled(enable):
     return 0
 
 
-def run_case(case, verbose=True):
-    stimulus_symbols = stimulus(case)
+def run_case(case, verbose=True, turns=None):
+    stimulus_symbols = stimulus(case, turns)
     partition = rim.Partition()
     inputs = []
     outputs = []
@@ -180,16 +221,22 @@ def run_case(case, verbose=True):
     for k, antenna_symbols in enumerate(stimulus_symbols):
         if case.second is not None and k == case.second_symbol:
             top.load(second_config(case), flush=bool(case.second_flush))
-        context = top.context(lowest_enabled(top.applied.enable), k // 14, k % 14)
+        context = top.context(lowest_enabled(top.applied.enable), *air_symbol(case, k))
         words = []
         for quantised, _ in antenna_symbols:
             words += to_words(quantised)
         records_before = len(partition.records)
-        result = rim.run_symbol(partition, context, k % 14, words)
+        result = run_beats(partition, context, words, beat_flags(case, k, len(words)))
         inputs += words
         outputs += result
         records = partition.records[records_before:]
         true_slope = delay_to_slope(case.true_delay + k * case.drift)
+        if k in case.burst_symbols:
+            if verbose:
+                counts = [rim.unpack_word(partition.stored_word(0, rb))[3] for rb in range(3)]
+                print(f"{case.name:9s} symbol {k} {rim.SUBCARRIERS // case.burst_beats} restarts of"
+                      f" {case.burst_beats} beats, counts of RBs 0 to 2 now {counts[0]}, {counts[1]}, {counts[2]}")
+            continue
 
         samples = from_words(result)
         band = slice(rim.RB_SIZE * context.band_start,
@@ -200,7 +247,7 @@ def run_case(case, verbose=True):
             residual = out[band] - quantised[band] + interference[band]
             depth = 10 * math.log10(np.sum(np.abs(residual) ** 2)
                                     / np.sum(np.abs(interference[band]) ** 2))
-            record = next((r for r in records if r.antenna == antenna), None)
+            record = next((r for r in reversed(records) if r.antenna == antenna), None)
             occasion = {"symbol": k, "antenna": antenna, "depth": depth,
                         "cancelled": record is not None}
             if record is not None:
@@ -216,6 +263,88 @@ def run_case(case, verbose=True):
                     print(format_pull_in(case.name, record, true_slope))
 
     return inputs, outputs, occasions, partition
+
+
+# POWER TEST AT ITS THRESHOLD
+# A threshold RB turns and changes level from threshold_symbol on, so that its smoothed residual
+# power nears its stored channel power. The turn is searched until the test at the next occasion
+# passes or fails by less than the weight of bit 2 of the power operand. The turn also gives the
+# pair's error a large value, so the decision moves the saved slope.
+
+def threshold_words(case, turns):
+    short = replace(case, symbols=case.threshold_symbol + 1)
+    _, _, _, partition = run_case(short, verbose=False, turns=turns)
+    return {rb: rim.unpack_word(partition.stored_word(0, rb)) for rb in turns}
+
+
+def power_margin(word):
+    ci, cq, residual, _ = word
+    margin = rim.stored_power(ci, cq) - 128 * residual
+    weight = 4 * ((ci if ci & 4 else 0) + (cq if cq & 4 else 0))
+    return margin, weight
+
+
+def near_threshold(word):
+    margin, weight = power_margin(word)
+    return (margin > 0) != (margin - weight > 0)
+
+
+def bit2_cleared_power(ci, cq):
+    return (ci & ~4) * ci + (cq & ~4) * cq
+
+
+def threshold_turns(case, verbose=True):
+    turns = {}
+    for level in (1.0, 0.98, 1.02, 0.96, 1.04, 0.94, 1.06, 0.92, 1.08):
+        open_rbs = [rb for rb in case.threshold_rbs if rb not in turns]
+        if not open_rbs:
+            break
+
+        # Bisection on the turn, then small steps either side of the crossing
+        low = {rb: 0.2 for rb in open_rbs}
+        high = {rb: 1.4 for rb in open_rbs}
+        for _ in range(30):
+            middle = {rb: (low[rb] + high[rb]) / 2 for rb in open_rbs}
+            trial = {rb: level * np.exp(1j * middle[rb]) for rb in open_rbs}
+            for rb, word in threshold_words(case, trial).items():
+                if power_margin(word)[0] > 0:
+                    low[rb] = middle[rb]
+                else:
+                    high[rb] = middle[rb]
+        for step in range(41):
+            offset = (step // 2) * 2e-5 * (1 if step % 2 else -1)
+            trial = {rb: level * np.exp(1j * (low[rb] + offset)) for rb in open_rbs if rb not in turns}
+            if not trial:
+                break
+            for rb, word in threshold_words(case, trial).items():
+                if near_threshold(word):
+                    turns[rb] = trial[rb]
+    missing = set(case.threshold_rbs) - set(turns)
+    if missing:
+        raise ValueError(f"{case.name}: no turn puts RBs {sorted(missing)} at the threshold")
+
+    for rb, word in sorted(threshold_words(case, turns).items()):
+        margin, weight = power_margin(word)
+        if verbose:
+            print(f"{case.name:9s} RB {rb:2d} level {abs(turns[rb]):.2f} turned"
+                  f" {math.degrees(np.angle(turns[rb])):8.4f} deg: channel power"
+                  f" {rim.stored_power(word[0], word[1])}, 128 R {128 * word[2]}, margin {margin},"
+                  f" bit 2 weight {weight}")
+    return turns
+
+
+def check_threshold_case(case, turns, outputs):
+    # The same case with bit 2 of each channel part cleared in the power operand must give other outputs
+    original = rim.stored_power
+    rim.stored_power = bit2_cleared_power
+    try:
+        _, changed, _, _ = run_case(case, verbose=False, turns=turns)
+    finally:
+        rim.stored_power = original
+    differ = sum(a != b for a, b in zip(outputs, changed))
+    if differ == 0:
+        raise ValueError(f"{case.name}: bit 2 of the power operand changes no output")
+    return differ
 
 
 def format_occasion(name, occasion):
@@ -289,12 +418,36 @@ def cases():
              second_symbol=4, second_flush=0),
         Case("long", base_config(band=0, scramble=1234, symlen=3284, delay=delay_to_slope(2.1e-6)),
              symbols=16, true_delay=2.2e-6, seed=71, drift=0.02e-9),
+        Case("threshold", base_config(band=30, scramble=808, symlen=3290, delay=delay_to_slope(1.2e-6)),
+             symbols=5, true_delay=1.25e-6, seed=111, threshold_rbs=(6, 18, 30, 42, 54, 66, 78, 90),
+             threshold_symbol=2),
+        Case("restarts", base_config(band=0, scramble=4321, symlen=3290, delay=delay_to_slope(0.9e-6)),
+             symbols=4, true_delay=0.95e-6, seed=121, burst_symbols=(1, 2)),
+        Case("slot19", base_config(band=60, scramble=999, symlen=3640, delay=delay_to_slope(1.8e-6)),
+             symbols=4, true_delay=1.85e-6, seed=131, first_air=19 * 14 + 11),
     ]
+
+
+def symbol_flags(case):
+    # One word a beat for cases with restarts: tuser in bits 4:0, tlast in bit 5 and the first beat
+    # of each case symbol in bit 6
+    antennas = case.config.antennas + 1
+    words = []
+    for k in range(case.symbols):
+        beats = antennas * rim.SUBCARRIERS
+        if k in case.burst_symbols:
+            beats = antennas * (rim.SUBCARRIERS // case.burst_beats) * case.burst_beats
+        words += [(n == 0) << 6 | last << 5 | user
+                  for n, (last, user) in enumerate(beat_flags(case, k, beats))]
+    return words
 
 
 def write_case(case, inputs, outputs, directory):
     directory.mkdir(parents=True, exist_ok=True)
-    for suffix, words in (("cfg", config_words(case)), ("in", inputs), ("out", outputs)):
+    files = [("cfg", config_words(case)), ("in", inputs), ("out", outputs)]
+    if case.burst_symbols:
+        files.append(("user", symbol_flags(case)))
+    for suffix, words in files:
         path = directory / f"{case.name}.{suffix}.hex"
         path.write_text("".join(f"{int(word) & 0xFFFFFFFF:08x}\n" for word in words))
 
@@ -321,7 +474,11 @@ def main():
         if arguments.loop is not None:
             overrides["config"] = replace(case.config, loop=arguments.loop)
         case = replace(case, **overrides)
-        inputs, outputs, occasions, _ = run_case(case, verbose=not arguments.quiet)
+        turns = threshold_turns(case, not arguments.quiet) if case.threshold_rbs else None
+        inputs, outputs, occasions, _ = run_case(case, verbose=not arguments.quiet, turns=turns)
+        if turns:
+            differ = check_threshold_case(case, turns, outputs)
+            print(f"{case.name:9s} bit 2 of the power operand cleared changes {differ} output beats")
         if not overrides:
             write_case(case, inputs, outputs, arguments.out)
         print(summary(case, occasions))

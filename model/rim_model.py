@@ -220,6 +220,14 @@ def tracked_slope(slope, error_sum, gain):
     return (slope - ((1024 * error_sum) >> (gain + ERROR_SUM_SHIFT))) & PHASE_MASK
 
 
+def stored_power(ci, cq):
+    return ci * ci + cq * cq
+
+
+def power_test(ci, cq, residual, count):
+    return count >= 1 and stored_power(ci, cq) > 128 * residual
+
+
 # CONFIGURATION AND CONTEXT
 
 @dataclass
@@ -479,7 +487,7 @@ class Partition:
             qualified = 2 * amag(*rb_sum) > self.sum_mag
             estimate = norm(*rb_sum)
         else:
-            qualified = count >= 1 and ci * ci + cq * cq > 128 * residual
+            qualified = power_test(ci, cq, residual, count)
             estimate = conj_multiply(norm(*rb_sum), norm(ci, cq))
         folded = norm(*estimate)
 

@@ -268,6 +268,29 @@ def test_smoothing_steps():
     assert rim.unpack_word(word) == (-600, 0, 0, 255)
 
 
+# POWER TEST
+
+def check_power_test(power_test):
+    # 1,000,000 against 128 R of 999,936 and 1,000,064, equal powers, and a word never written
+    assert power_test(1000, 0, 7812, 1)
+    assert not power_test(1000, 0, 7813, 1)
+    assert not power_test(16, 0, 2, 3)
+    assert not power_test(8, 0, 0, 0)
+    assert power_test(-600, -800, 7812, 255)
+
+
+def test_power_test():
+    check_power_test(rim.power_test)
+
+
+def test_power_check_rejects_test_at_or_above():
+    def at_or_above(ci, cq, residual, count):
+        return count >= 1 and rim.stored_power(ci, cq) >= 128 * residual
+
+    with pytest.raises(AssertionError):
+        check_power_test(at_or_above)
+
+
 # DELAY LOOP ARITHMETIC
 
 def test_norm():

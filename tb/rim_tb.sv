@@ -15,6 +15,8 @@ module rim_tb;
   localparam int FLUSH_CYCLES = 32 + 256;
   localparam int MAX_BEATS    = 1 << 19;
   localparam int MAX_SYMBOLS  = 64;
+  localparam int SLOT_SYMBOLS = 14;
+  localparam int FRAME_SLOTS  = 20;
   localparam longint NEVER    = 64'h3fff_ffff_ffff_ffff;
 
   // REGISTER MAP
@@ -177,6 +179,8 @@ module rim_tb;
     int    loop2;
     int    scramble2;
     int    flush2;
+    int    first_air;   // air symbol of case symbol 0, counted from the frame strobe
+    bit    framed;      // tuser and tlast of every beat come from NAME.user.hex
     int    beats_per_symbol;
     int    total;
   } case_t;
@@ -185,6 +189,8 @@ module rim_tb;
   logic [32:0] in_mem  [0:MAX_BEATS-1];
   logic [32:0] out_mem [0:MAX_BEATS-1];
   logic [31:0] got_mem [0:MAX_BEATS-1];
+  logic [8:0]  user_mem [0:MAX_BEATS-1];   // tuser, tlast in bit 5, first beat of a case symbol in bit 6
+  int          sym_start [0:MAX_SYMBOLS];
   string       loaded_case = "";
 
   // STREAM BEATS
@@ -226,6 +232,7 @@ module rim_tb;
   int          input_from_symbol [STREAMS];
   longint      passthrough_after = NEVER;
   bit          sb_on = 1'b0;
+  int          rb_gap [STREAMS];   // idle cycles before every fifth band RB, 0 for none
 
   for (genvar p = 0; p < STREAMS; p++) begin : g_wire
     assign fft_tdata[32*p +: 32] = s_cur[p].data;
@@ -262,6 +269,7 @@ module rim_tb;
   initial begin
     for (int p = 0; p < STREAMS; p++) begin
       s_valid[p] = 1'b0;
+      rb_gap[p] = 0;
       s_cur[p] = '{data: '0, want: '0, last: 1'b0, user: '0, check: 1'b0, opens: 1'b0, closes: 1'b0,
                    gap: 0, not_before: 0, index: -1, symbol: -1};
     end
@@ -541,6 +549,7 @@ module rim_tb;
   ahb_req_t    ahb_q [$];
   int          ahb_issued = 0;
   int          ahb_done = 0;
+  event        ahb_moved;   // ahb_done changed
   logic [31:0] ahb_rdata [int];
   int          n_ahb = 0;
 
@@ -585,6 +594,9 @@ module rim_tb;
   endfunction
 
   always @(posedge hclk) begin
+    int done_before;
+    done_before = ahb_done;
+
     // DATA PHASE
     if (d_busy) begin
       d_shape = {d_shape, ahb_hreadyout ? (ahb_hresp ? "E" : "O") : (ahb_hresp ? "e" : "w")};
@@ -645,6 +657,7 @@ module rim_tb;
       ahb_htrans <= 2'b00;
       ahb_hwrite <= 1'b0;
     end
+    if (ahb_done != done_before) -> ahb_moved;
   end
 
   task automatic ahb_push(ahb_req_t r, output int id);
@@ -654,8 +667,10 @@ module rim_tb;
     ahb_q.push_back(r);
   endtask
 
+  // A wait on the task's own expression gave every call site a trigger of its own, which the simulator
+  // evaluated in every time step. All waits now share one event.
   task automatic ahb_wait(int id);
-    wait (ahb_done >= id);
+    while (ahb_done < id) @(ahb_moved);
   endtask
 
   task automatic reg_write(logic [11:0] addr, logic [31:0] data, string shape = "");
@@ -732,8 +747,8 @@ module rim_tb;
       return;
     end
     $readmemh({base, ".cfg.hex"}, cfg_mem);
-    if (cfg_mem[16][32] || !cfg_mem[17][32]) begin
-      fail($sformatf("run %s case %s: configuration file does not hold 17 words", run_name, name));
+    if (cfg_mem[16][32] || !cfg_mem[18][32]) begin
+      fail($sformatf("run %s case %s: configuration file does not hold 17 or 18 words", run_name, name));
       return;
     end
     c.enable    = int'(cfg_mem[0][31:0]);
@@ -753,13 +768,42 @@ module rim_tb;
     c.loop2     = int'(cfg_mem[14][31:0]);
     c.scramble2 = int'(cfg_mem[15][31:0]);
     c.flush2    = int'(cfg_mem[16][31:0]);
+    c.first_air = cfg_mem[17][32] ? 0 : int'(cfg_mem[17][31:0]);
+    c.framed    = file_exists({base, ".user.hex"});
     c.beats_per_symbol = (c.antennas + 1) * SC_PER_ANT;
     c.total = c.symbols * c.beats_per_symbol;
     if (c.antennas > 7 || c.symbols < 1 || c.symbols > MAX_SYMBOLS || c.total > MAX_BEATS - 1 ||
-        c.symlen < c.beats_per_symbol + 8 || c.k2 >= c.symbols) begin
+        c.symlen < c.beats_per_symbol + 8 || c.k2 >= c.symbols || c.first_air >= FRAME_SLOTS * SLOT_SYMBOLS) begin
       fail($sformatf("run %s case %s: configuration out of the bench's range", run_name, name));
       return;
     end
+
+    // Case symbols with restarts hold at most a whole symbol's beats, so their beats are counted from the
+    // marks of NAME.user.hex within that bound.
+    if (loaded_case != name) begin
+      for (int k = 0; k <= c.symbols; k++) sym_start[k] = k * c.beats_per_symbol;
+      if (c.framed) begin
+        int starts = 0;
+        int beats = 0;
+        for (int i = 0; i <= c.total; i++) user_mem[i] = 9'h100;
+        $readmemh({base, ".user.hex"}, user_mem);
+        while (beats < c.total && !user_mem[beats][8]) begin
+          if (user_mem[beats][6]) begin
+            if (starts < c.symbols) sym_start[starts] = beats;
+            starts++;
+          end
+          beats++;
+        end
+        sym_start[c.symbols] = beats;
+        if (starts != c.symbols || !user_mem[0][6] || !user_mem[c.total][8]) begin
+          fail($sformatf("run %s case %s: NAME.user.hex does not mark %0d symbols within %0d beats",
+                         run_name, name, c.symbols, c.total));
+          return;
+        end
+      end
+    end
+    c.total = sym_start[c.symbols];
+
     // Marks on the last expected line and the one after it show a short or long file. Clearing the whole
     // memory instead took about 0.1 s of run time for every case loaded.
     if (loaded_case != name) begin
@@ -846,20 +890,25 @@ module rim_tb;
     beat_t b;
     int    budget [STREAMS];
     int    mode [STREAMS];
+    int    start = applied_band(c.band);
     for (int k = first_symbol; k <= last_symbol; k++) begin
+      int beats = sym_start[k + 1] - sym_start[k];
       for (int p = 0; p < STREAMS; p++) begin
         sym_in_first[p][k] = -1;
         sym_in_last[p][k] = -1;
-        budget[p] = gap_mask[p] ? c.symlen - c.beats_per_symbol - 16 - 40 : 0;
+        budget[p] = gap_mask[p] ? c.symlen - beats - 16 - 40 : 0;
         mode[p] = want_mode(c, p, k);
+        if (rb_gap[p] > 0 && rb_gap[p] * (c.antennas + 1) * (NUM_RB / 5) > c.symlen - beats - case_lead(c) - 40)
+          fail($sformatf("run %s case %s: gaps of %0d cycles do not fit symbol %0d", run_name, c.name, rb_gap[p], k));
       end
-      for (int i = 0; i < c.beats_per_symbol; i++) begin
-        int idx = k * c.beats_per_symbol + i;
+      for (int i = 0; i < beats; i++) begin
+        int idx = sym_start[k] + i;
+        int rb = (i % SC_PER_ANT) / 12 - start;
         b.data = in_mem[idx][31:0];
-        b.last = (i % SC_PER_ANT) == SC_PER_ANT - 1;
-        b.user = {4'(k % 14), i == 0};
+        b.last = c.framed ? user_mem[idx][5] : (i % SC_PER_ANT) == SC_PER_ANT - 1;
+        b.user = c.framed ? user_mem[idx][4:0] : {4'((c.first_air + k) % SLOT_SYMBOLS), i == 0};
         b.opens = i == 0;
-        b.closes = i == c.beats_per_symbol - 1;
+        b.closes = i == beats - 1;
         b.not_before = (i != 0) ? 0 : (start_override >= 0 ? start_override : t0 + longint'(k + 1) * c.symlen + case_lead(c));
         b.index = idx;
         b.symbol = k;
@@ -872,6 +921,7 @@ module rim_tb;
             if (b.gap > budget[p]) b.gap = budget[p];
             budget[p] -= b.gap;
           end
+          if (rb_gap[p] > 0 && i % 12 == 0 && rb > 0 && rb < NUM_RB && rb % 5 == 0) b.gap = rb_gap[p];
           beat_q[p].push_back(b);
         end
       end
@@ -1035,6 +1085,7 @@ module rim_tb;
     run_case("converge", 0, -1, 1'b1, 8'hFF);
     run_case("adjacent", 0, -1, 1'b1, 8'hFE);
     run_case("fullscale", 0, -1, 1'b1, 8'hFF);
+    run_case("threshold", 0, -1, 1'b0, 8'hFF);
   endtask
 
   task automatic run_band_edges();
@@ -1084,6 +1135,98 @@ module rim_tb;
     if (widest > 8) fail($sformatf("run %s: %0d idle cycles between symbols, expected at most 8", run_name, widest));
     note($sformatf("case long: at most %0d idle cycles between symbols", widest));
     expect_events(8'h00, 8'h00, "events after the long case");
+    run_frame_wrap();
+  endtask
+
+  // LAST SLOT OF A FRAME
+  // Symbols of 100 and 2 cycles reach slot 19 in 2,400 cycles. Symbols 1 to 10 of slot 19 last 90 cycles,
+  // which leaves room for the APPLY of the case's own lengths, and the case's symbols then take the
+  // contexts of slot 19 and, past the end of the frame without a strobe, of slot 0. No context is valid
+  // before that, so the flush of the first APPLY runs at the case's first symbol.
+  task automatic run_frame_wrap();
+    localparam int SHORT_FIRST = 100;
+    localparam int SHORT       = 2;
+    localparam int MIDDLE      = 90;
+    case_t  c;
+    bit     ok;
+    longint t0;
+    longint start [0:FRAME_SLOTS * SLOT_SYMBOLS + MAX_SYMBOLS + 1];
+    int     middle_from;
+    int     last_published;
+    load_case("slot19", c, ok);
+    if (!ok) return;
+    middle_from = (c.first_air / SLOT_SYMBOLS) * SLOT_SYMBOLS + 1;
+    if (c.first_air % SLOT_SYMBOLS < 2 || c.symbols < 2) begin
+      fail($sformatf("run %s case %s: the case must start at symbol 2 or later of a slot", run_name, c.name));
+      return;
+    end
+    c.enable = 8'hFF;
+    sections++;
+
+    // SHORT SYMBOLS
+    reg_write(REG_ENABLE, c.enable);
+    reg_write(REG_BAND, c.band);
+    reg_write(REG_ANTENNAS, c.antennas);
+    reg_write(REG_SMOOTH, c.smooth);
+    reg_write(REG_LOOP, c.loop_word);
+    reg_write(REG_DELAY, c.delay);
+    reg_write(REG_SCRAMBLE, c.scramble);
+    reg_write(REG_SYMMASK, c.symmask);
+    reg_write(REG_SYMLEN0, SHORT_FIRST);
+    reg_write(REG_SYMLEN, SHORT);
+    reg_write(REG_CTRL, CTRL_APPLY | CTRL_FLUSH);
+    for (int p = 0; p < STREAMS; p++) flush_allow[p]++;
+    wait_cycles(24);
+    pulse_strobe();
+    wait_status(ST_BUSY, 1'b0, 40, "load of the short symbols at the strobe");
+    reg_write(REG_SYMLEN0, c.symlen);
+    reg_write(REG_SYMLEN, MIDDLE);
+    pulse_strobe();
+    t0 = strobe_seen;
+
+    start[0] = t0;
+    for (int n = 0; n < $size(start) - 1; n++) begin
+      int length = (n < middle_from) ? ((n % SLOT_SYMBOLS == 0) ? SHORT_FIRST : SHORT) :
+                   (n < c.first_air) ? MIDDLE : c.symlen;
+      start[n + 1] = start[n] + length;
+    end
+
+    // LENGTHS OF SLOT 19
+    // Each APPLY is written in the symbol before the boundary that loads it, at least 64 cycles ahead.
+    wait_cycle(start[middle_from - 1] + 4);
+    reg_write(REG_CTRL, CTRL_APPLY);
+    if (cycle > start[middle_from] - 64)
+      fail($sformatf("run %s: APPLY of the middle lengths %0d cycles before its boundary", run_name, start[middle_from] - cycle));
+    wait_status(ST_BUSY, 1'b0, 40, "load of the middle lengths");
+    reg_write(REG_SYMLEN, c.symlen);
+    wait_cycle(start[c.first_air - 1] + 4);
+    reg_write(REG_CTRL, CTRL_APPLY);
+    if (cycle > start[c.first_air] - 64)
+      fail($sformatf("run %s: APPLY of the case lengths %0d cycles before its boundary", run_name, start[c.first_air] - cycle));
+
+    // CASE SYMBOLS
+    for (int k = 0; k < c.symbols; k++) case_push(c, t0, k, k, 0, start[c.first_air + k + 1] + case_lead(c));
+    wait_drain(longint'(c.symbols + 2) * c.symlen);
+    last_published = c.first_air + c.symbols;
+    for (int p = 0; p < STREAMS; p++) begin
+      if (flush_allow[p] != 0 || flush_start[p] < start[c.first_air + 1] || flush_start[p] > start[c.first_air + 1] + 8)
+        fail($sformatf("run %s stream %0d: %0d flush(es) still due, the last %0d cycles after the first valid context",
+                       run_name, p, flush_allow[p], flush_start[p] - start[c.first_air + 1]));
+      flush_allow[p] = 0;
+      for (int k = 0; k < c.symbols; k++) begin
+        longint published = start[c.first_air + k + 1];
+        if (sym_in_first[p][k] < published + 8 || sym_in_last[p][k] < sym_in_first[p][k] ||
+            sym_in_last[p][k] >= start[c.first_air + k + 2])
+          fail($sformatf("run %s case %s stream %0d symbol %0d: taken from cycle %0d to %0d of its air symbol",
+                         run_name, c.name, p, k, sym_in_first[p][k] - published, sym_in_last[p][k] - published));
+      end
+    end
+    note($sformatf("case %s: slot %0d symbol %0d to slot %0d symbol %0d, flush %0d cycles after the first valid context",
+                   c.name, c.first_air / SLOT_SYMBOLS, c.first_air % SLOT_SYMBOLS,
+                   (last_published - 1) / SLOT_SYMBOLS % FRAME_SLOTS, (last_published - 1) % SLOT_SYMBOLS,
+                   flush_start[0] - start[c.first_air + 1]));
+    expect_events(8'h00, 8'h00, "events after the last slot");
+    case_summary(c);
   endtask
 
   // Own stimulus for protocol runs: random samples, one antenna-symbol a symbol.
@@ -1164,9 +1307,18 @@ module rim_tb;
     beat_t  b;
     watchdog_ns = 300000.0;
 
-    // Gaps on half the streams leave every output value as the model has it.
+    // Gaps on half the streams leave every output value as the model has it. The other streams wait 8 to
+    // 11 cycles before every fifth band RB, so that the first beat of RB b + 1 comes before, with and after
+    // the slope that RB b pushes for RB b + 2 in acquisition.
+    for (int p = 0; p < STREAMS; p++) rb_gap[p] = p[0] ? 8 + p / 2 : 0;
     run_case("converge", 8'h55, -1, 1'b0, 8'hFF);
+    for (int p = 0; p < STREAMS; p++) rb_gap[p] = 0;
     expect_events(8'h00, 8'h00, "events after the case with gaps");
+
+    // Restarts of 24 beats at band start 0 write RBs 0 and 1 until their counts stay at 255
+    run_case("restarts", 0, -1, 1'b0, 8'hFF);
+    expect_events(8'h00, 8'hFF, "events after the restarts");
+    clear_events(32'h00FF_0000, "events of the restarts");
 
     // One framing fault on each stream. The flush leaves the stores clear, so every output equals its input.
     sections++;

@@ -642,7 +642,8 @@ puts "b0: $rerouted nets rerouted beside the [dict size $touched] rewired"
 
 check_antennas -report_file $build_dir/reports/10_eco.antenna.rpt
 check_supplies 1
-save_stage 10_eco
+# The database goes last, because make takes it as the stage's end
 write_def $build_dir/10_eco.def
 write_verilog $build_dir/10_eco.v
+save_stage 10_eco
 puts "stage time [expr {[clock seconds] - $started}] s"

@@ -13,9 +13,10 @@ read_constraints func
 set_parasitics_model
 estimate_parasitics -placement
 
+# The SS session's LEF goes last, because make takes it as that session's end
+write_timing_model -library_name ${design}_$corner $abstract_dir/${design}_$corner.lib.tmp
+file rename -force $abstract_dir/${design}_$corner.lib.tmp $abstract_dir/${design}_$corner.lib
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $abstract_dir/$design.lef.tmp
     file rename -force $abstract_dir/$design.lef.tmp $abstract_dir/$design.lef
 }
-write_timing_model -library_name ${design}_$corner $abstract_dir/${design}_$corner.lib.tmp
-file rename -force $abstract_dir/${design}_$corner.lib.tmp $abstract_dir/${design}_$corner.lib

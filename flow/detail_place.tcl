@@ -35,5 +35,5 @@ report_design_area
 report_timing_summary 6_dpl
 report_worst_slack -max -digits 1
 report_tns -digits 1
-save_stage 6_dpl
 write_verilog $build_dir/6_dpl.v
+save_stage 6_dpl

@@ -18,13 +18,20 @@ if {[file exists $flow_dir/$block/eco.tcl]} {
 }
 
 # A later round starts from the database that the round before it saved.
+# Each round saves its own database, and 10_eco.odb, the stage's target,
+# appears only when the last round has ended: a stop in a later round left
+# round 1's database behind as the finished stage (R17). Round 1 removes what
+# an earlier run of the stage left.
 set eco_round 1
 if {[info exists ::env(ECO_ROUND)]} {
     set eco_round $::env(ECO_ROUND)
 }
+set round_database 10_eco.round$eco_round
 if {$eco_round == 1} {
     set eco_input 9_route
     set round_tag 10_eco
+    file delete {*}[glob -nocomplain $build_dir/10_eco.odb $build_dir/10_eco.def $build_dir/10_eco.v \
+        $build_dir/10_eco.round*.odb $build_dir/10_eco.round*.def $build_dir/10_eco.round*.v]
 } else {
     set eco_input 10_eco.round[expr {$eco_round - 1}]
     set round_tag 10_eco.round$eco_round
@@ -373,9 +380,9 @@ if {$eco_route eq "changed"} {
 # markers at sign-off).
 check_antennas -report_file $build_dir/reports/10_eco.antenna.rpt
 check_supplies 1
-save_stage 10_eco
-write_def $build_dir/10_eco.def
-write_verilog $build_dir/10_eco.v
+save_stage $round_database
+write_def $build_dir/$round_database.def
+write_verilog $build_dir/$round_database.v
 
 # Timing again on parasitics extracted from the new wires.
 read_extracted $round_tag.after
@@ -418,10 +425,19 @@ if {!$misses && $eco_round < $eco_rounds && [info exists eco_view_margin]} {
 }
 if {$misses && $eco_round < $eco_rounds} {
     set next [expr {$eco_round + 1}]
-    file copy -force $build_dir/10_eco.odb $build_dir/10_eco.round$eco_round.odb
     puts "eco: round $eco_round leaves misses, round $next follows (log 10_eco.round$next.log)"
     exec env ECO_ROUND=$next openroad -threads [thread_count] -no_init -no_splash -exit \
         -log $build_dir/logs/10_eco.round$next.log $flow_dir/eco.tcl > /dev/null 2>@ stderr
-} elseif {$misses} {
-    puts "eco: round $eco_round leaves misses, and no round is left"
+} else {
+    if {$misses} {
+        puts "eco: round $eco_round leaves misses, and no round is left"
+    }
+
+    # FINISHED STAGE
+    # The database goes last, because make takes it as the stage's end.
+    foreach extension {def v odb} {
+        file copy -force $build_dir/$round_database.$extension $build_dir/10_eco.$extension.tmp
+        file rename -force $build_dir/10_eco.$extension.tmp $build_dir/10_eco.$extension
+    }
+    puts "eco: round $eco_round is the last, $round_database saved as 10_eco"
 }

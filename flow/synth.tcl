@@ -83,4 +83,6 @@ foreach macro $kit_macros {
 tee -o $out_dir/reports/synth_stat.txt stat -top $design {*}$stat_args
 check -assert -mapped
 
-write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v
+# Written under another name and renamed, so that a stop leaves no netlist
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v.tmp
+file rename -force $out_dir/1_synth.v.tmp $out_dir/1_synth.v

@@ -18,14 +18,19 @@ set db_block [ord::get_db_block]
 set clock_buffer BUFx12f_ASAP7_75t_$vt_tag([lindex $vt_list 0])
 set tree_args [list -root_buf $clock_buffer -buf_list [list $clock_buffer] \
     -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load]
+
 source $flow_dir/$block/cts.tcl
-balance_gated_branches BUFx4f_ASAP7_75t_$vt_tag([lindex $vt_list 0]) SS
 
 # SPARE FLOPS
 # A spare flop has no timing of its own, and the builder left some at the far
 # ends of long leaves (clock slew up to 68.1 ps at TT against 60, R12). Each
 # moves to the leaf whose buffer is nearest, among the leaves behind the same
-# clock gate or port, so that B0 finds it on the clock it was given.
+# clock gate or port, so that B0 finds it on the clock it was given. A leaf
+# is a net that drives clock sinks only, registers or macros. Six spare flops
+# on nets that also fed a clock gate or a buffer were clocked 82 to 106 ps at
+# SS against 205 ps for the earliest register (R18), so a spare flop on such
+# a net always moves. Moved off a macro's leaf as well, spare flops reached
+# 120.7 ps of clock slew on a register leaf 23 um away (trial).
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -55,6 +60,17 @@ proc clock_source {net} {
     return [$net getName]
 }
 
+proc sink_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {![$master isBlock] && (![$master isSequential] || [string match ICG* [$master getName]])} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc pin_xy {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -64,7 +80,7 @@ set leaves {}
 set spare_flops {}
 foreach inst [$db_block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![$master isSequential]} continue
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
     if {[string match spare_*_flop [$inst getName]]} {
@@ -74,10 +90,11 @@ foreach inst [$db_block getInsts] {
     set net [$clock_pin getNet]
     if {[dict exists $leaves [$net getName]]} continue
     set driver [net_driver $net]
-    if {$driver eq {} || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    if {$driver eq {} || ![string match BUF* [[[$driver getInst] getMaster] getName]] || ![sink_net $net]} continue
     dict set leaves [$net getName] [list [clock_source $net] {*}[pin_xy $driver]]
 }
 set moved 0
+set left_nets {}
 foreach clock_pin $spare_flops {
     set net [$clock_pin getNet]
     set driver [net_driver $net]
@@ -86,7 +103,10 @@ foreach clock_pin $spare_flops {
     lassign [pin_xy $clock_pin] x y
     lassign [pin_xy $driver] dx dy
     set best {}
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    set distance inf
+    if {[sink_net $net]} {
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    }
     dict for {name leaf} $leaves {
         lassign $leaf leaf_source lx ly
         if {$leaf_source ne $source} continue
@@ -97,12 +117,90 @@ foreach clock_pin $spare_flops {
         }
     }
     if {$best ne {} && $best ne [$net getName]} {
+        lappend left_nets $net
         $clock_pin disconnect
         $clock_pin connect [$db_block findNet $best]
         incr moved
     }
 }
-puts "spare flops: [llength $spare_flops], [dict size $leaves] register leaves, $moved moved to a nearer leaf"
+puts "spare flops: [llength $spare_flops], [dict size $leaves] register leaves, $moved moved to a nearer register leaf"
+
+# Buffers left without a load by the moves go, with any parent they empty
+set removed 0
+set candidates {}
+foreach net [lsort -unique $left_nets] {
+    if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        lappend candidates $net
+    }
+}
+while {[llength $candidates]} {
+    set next {}
+    foreach net $candidates {
+        set driver [net_driver $net]
+        if {$driver eq {} || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        set input [[[$driver getInst] findITerm A] getNet]
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $net
+        incr removed
+        if {$input ne "NULL" && [llength [$input getITerms]] == 1 && ![llength [$input getBTerms]]} {
+            lappend next $input
+        }
+    }
+    set candidates $next
+}
+puts "clock buffers without a load removed: $removed"
+
+# LEAF BUFFERS
+# The builder left some leaf buffers 20 um and more from their registers: the
+# leaf of 17 write-data registers in the store ran 40 um from its buffer and
+# reached 59.9 ps of clock slew at TT against 60 (R18). A leaf buffer further
+# than leaf_buffer_offset from the centre of its registers moves there, and
+# the legaliser finds it a site.
+set leaf_buffer_offset 10.0
+set dbu [$db_block getDbUnitsPerMicron]
+set relocated 0
+foreach net [$db_block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq {}} continue
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]] || [$buffer getPlacementStatus] in {FIRM LOCKED}} continue
+    set xs {}
+    set ys {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+            set leaf 0
+            break
+        }
+        lassign [pin_xy $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {!$leaf || ![llength $xs]} continue
+    set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lassign [pin_xy $driver] dx dy
+    set offset [expr {(abs($dx - $centre_x) + abs($dy - $centre_y)) / double($dbu)}]
+    if {$offset <= $leaf_buffer_offset} continue
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    $buffer setLocation [expr {int($centre_x - $width / 2)}] [expr {int($centre_y - $height / 2)}]
+    $buffer setPlacementStatus PLACED
+    incr relocated
+    puts [format "leaf buffer %s: %.1f um from its %d registers, moved to their centre" [$buffer getName] $offset [llength $xs]]
+}
+puts "leaf buffers moved: $relocated"
+
+# GATED BRANCHES
+# A level names in early_gates the gates whose branches run ahead of the
+# balance, where their registers launch critical paths.
+if {![info exists early_gates]} {
+    set early_gates {}
+}
+balance_gated_branches BUFx4f_ASAP7_75t_$vt_tag([lindex $vt_list 0]) SS $early_gates
 
 # PORT REGISTERS
 # The port budgets count from the registers' mean clock arrival, taken late at

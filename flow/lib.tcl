@@ -141,8 +141,14 @@ proc read_timing_views {{corners {SS FF}}} {
         foreach macro $kit_macros {
             read_liberty -corner $corner [kit_macro_liberty $macro]
         }
+        # A hardened block's early clock-to-output comes from its view's early
+        # twin, read as the corner's -min library, where the block has one.
         foreach {macro views} $hard_macros {
             read_liberty -corner $corner [dict get $views $corner]
+            set early [file rootname [dict get $views $corner]]_min.lib
+            if {[file exists $early]} {
+                read_liberty -corner $corner -min $early
+            }
         }
     }
 }
@@ -535,7 +541,7 @@ proc branch_latencies {groups corner} {
     return $means
 }
 
-proc balance_gated_branches {delay_cell corner} {
+proc balance_gated_branches {delay_cell corner {early_gates {}}} {
     set block [ord::get_db_block]
     set groups {}
     foreach inst [$block getInsts] {
@@ -553,7 +559,7 @@ proc balance_gated_branches {delay_cell corner} {
         set inserted 0
         dict for {key mean} $means {
             lassign $key port gate
-            if {$gate eq "root" || ![dict exists $means [list $port root]]} continue
+            if {$gate eq "root" || $gate in $early_gates || ![dict exists $means [list $port root]]} continue
             set short [expr {[dict get $means [list $port root]] - $mean}]
             puts [format "gated branch %s on %s: %.1f ps, free registers %.1f ps" $gate $port $mean [expr {$mean + $short}]]
             if {$short < 10.0} continue

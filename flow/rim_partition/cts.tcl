@@ -1,3 +1,9 @@
+# GATED BRANCHES
+# The store's registers launch the worst paths, into the rotators (+1.0 ps
+# at SS), and capture with 389 ps to spare (R18). Balanced to the free
+# registers, its branch ran 38 ps after them, so it is left early.
+set early_gates {u_store/u_gate/u_icg}
+
 # SRAM CLOCK PINS
 # The tree builder would put the estimate macros on a tree of their own, clocked
 # well ahead of the flops. Their clock pins leave the net for the build, and each

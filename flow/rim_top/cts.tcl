@@ -245,6 +245,7 @@ proc bisection_tree {name input sinks depth group {at {}}} {
         foreach iterm $sinks {
             $iterm connect $net
         }
+        lappend ::tree_leaves [list $name $sinks]
         return
     }
     set axis [expr {$width > $height ? 0 : 1}]
@@ -341,15 +342,38 @@ foreach gate $free_gates {
 
 # SPARE FLOPS
 # They lie in every channel and margin of the die, and the builder's clusters
-# for them left clock pins at 200 ps of slew (trials): a bisection tree with
-# one or two per leaf. It is seven levels deep, so it starts from the trunk's
-# root rather than its end, which left it 46 ps late.
+# for them left clock pins at 200 ps of slew (trials): bisection trees with
+# one or two per leaf. One tree from the trunk's root spread them over 372 to
+# 507 ps at SS, against 407 to 452 ps for the other clk registers (R18). Each
+# row's spare flops near one H-tree node now get a tree of their own from
+# that node, and every leaf is balanced on its own below its tree's shared
+# delay. A side node's root sits in the free strip east of its bus stage
+# fence, and the centre's west of the trunk, clear of the register root.
 set spare_leaf 2
-if {[llength $spare_registers]} {
-    bisection_tree clk_spares $trunk_root $spare_registers [tree_depth [llength $spare_registers] $spare_leaf] NULL \
-        [list $trunk_x [expr {$spine - 4.0}]]
-    dict set balance_groups clk_spares [list [[$db_block findInst clk_spares] findITerm A] \
-        [lmap iterm $spare_registers {string map {\\ {}} [[$iterm getInst] getName]}]]
+set spare_regions {}
+foreach iterm $spare_registers {
+    lassign [centre_um [[$iterm getInst] getBBox]] x y
+    set node [nearest_node $x $y]
+    set row [expr {$y > $spine ? "north" : "south"}]
+    dict lappend spare_regions [list [lsearch -exact $nodes $node] $row] $iterm
+}
+dict for {region sinks} $spare_regions {
+    lassign $region index row
+    lassign [lindex $nodes $index] node node_x node_y
+    set name clk_spares_${index}_$row
+    set ::tree_leaves {}
+    set root_x [expr {$index == 0 ? $node_x - 4.0 : $node_x + 3.75}]
+    bisection_tree $name $node $sinks [tree_depth [llength $sinks] $spare_leaf] NULL \
+        [list $root_x [expr {$row eq "north" ? $spine + 4.0 : $spine - 4.0}]]
+    set children {}
+    foreach leaf $::tree_leaves {
+        lassign $leaf leaf_name leaf_sinks
+        dict set balance_groups $leaf_name [list [[$db_block findInst $leaf_name] findITerm A] \
+            [lmap iterm $leaf_sinks {string map {\\ {}} [[$iterm getInst] getName]}]]
+        lappend children $leaf_name
+    }
+    dict set shared_feeds $name [list [[$db_block findInst $name] findITerm A] $children]
+    puts [format "clock tree: %s from node %d, %d spare flops in %d leaves" $name $index [llength $sinks] [llength $children]]
 }
 
 # BUILDER TREES

@@ -22,7 +22,9 @@ PARTITION_VIEWS ?= abstract
 PVIEWS    := $(PART)/$(PARTITION_VIEWS)
 ABSTRACT  := $(PVIEWS)/rim_partition.lef $(PVIEWS)/rim_partition_SS.lib \
              $(PVIEWS)/rim_partition_TT.lib $(PVIEWS)/rim_partition_FF.lib
-VIEWS     := $(if $(filter rim_top,$(BLOCK)),$(ABSTRACT) $(PART)/reports/scan_chains.tsv)
+# The routed views have early twins (view_margin.tcl), read as -min libraries
+EARLY_VIEWS := $(if $(filter final,$(PARTITION_VIEWS)),$(foreach corner,SS TT FF,$(PVIEWS)/rim_partition_$(corner)_min.lib))
+VIEWS     := $(if $(filter rim_top,$(BLOCK)),$(ABSTRACT) $(EARLY_VIEWS) $(PART)/reports/scan_chains.tsv)
 MACRO_GDS := $(if $(filter rim_top,$(BLOCK)),$(PART)/final/rim_partition.lef $(PART)/final/rim_partition.gds)
 
 signoff_targets := signoff signoff-run signoff-partition signoff-top top-final own-checks b0-release b0-partition b0-top b0-own-checks
@@ -94,15 +96,36 @@ eco:   $(BUILD)/10_eco.odb
 FINAL  := $(BUILD)/final
 ROUTED := 10_eco
 
-$(FINAL)/views.sig: $(BUILD)/$(ROUTED).odb FORCE
-	@$(STAMP) $@ $(BUILD)/$(ROUTED).odb flow/views.tcl $(STAGE_SETUP) "$(TOOLS)"
+$(FINAL)/views.sig: $(BUILD)/$(ROUTED).odb $(VIEWS) FORCE
+	@$(STAMP) $@ $(BUILD)/$(ROUTED).odb $(VIEWS) flow/views.tcl scripts/view_check.tcl scripts/view_margin.tcl \
+	    $(STAGE_SETUP) "$(TOOLS)"
+
+# Each corner's view is written, compared with the level's own STA, corrected
+# by the margins found, and compared again, which must pass. The SS corner goes
+# last and its main Liberty is renamed last, because that file is the target:
+# a stop in an earlier step then leaves no finished stage.
+define view_corners
+	for corner in TT FF SS; do \
+	    CORNER=$$corner $(2) -log $(1)/logs/10_views_$$corner.log flow/views.tcl || exit 1; \
+	    $(3) CORNERS=$$corner REFERENCES=own FINAL_DIR=$(1)/final VIEW_DIR=$(1)/final/raw \
+	        OUT_DIR=$(1)/reports/view_check/raw_$$corner sta -no_init -no_splash -exit scripts/view_check.tcl \
+	        > $(1)/logs/10_view_check_raw_$$corner.log 2>&1; \
+	    status=$$?; [ $$status -le 1 ] || { tail -n 3 $(1)/logs/10_view_check_raw_$$corner.log; exit 1; }; \
+	    $(3) CORNER=$$corner REPORT=$(1)/reports/view_check/raw_$$corner/view_check.tsv \
+	        RAW=$(1)/final/raw/$(4)_$$corner.lib OUT_DIR=$(1)/final tclsh scripts/view_margin.tcl || exit 1; \
+	    $(3) CORNERS=$$corner REFERENCES=own FINAL_DIR=$(1)/final VIEW_DIR=$(1)/final \
+	        OUT_DIR=$(1)/reports/view_check/$$corner sta -no_init -no_splash -exit scripts/view_check.tcl \
+	        > $(1)/logs/10_view_check_$$corner.log 2>&1 || { tail -n 3 $(1)/logs/10_view_check_$$corner.log; exit 1; }; \
+	    tail -n 1 $(1)/logs/10_view_check_$$corner.log | sed "s/^/$$corner /"; \
+	done
+endef
+VIEW_CHECK_ENV = LEVEL=$(BLOCK) PARTITION_DIR=$(PART)/final KIT_LIB_DIR=$(abspath $(KIT)/lib)
 
 $(FINAL)/$(BLOCK)_SS.lib: $(FINAL)/views.sig
-	for corner in SS TT FF; do \
-	    CORNER=$$corner $(OPENROAD) -log $(BUILD)/logs/10_views_$$corner.log flow/views.tcl || exit 1; \
-	done
+	rm -f $@
 	cp constraints/$(BLOCK)/func.sdc $(FINAL)/$(BLOCK).func.sdc
 	cp constraints/$(BLOCK)/shift.sdc $(FINAL)/$(BLOCK).shift.sdc
+	$(call view_corners,$(BUILD),$(OPENROAD),$(VIEW_CHECK_ENV),$(BLOCK))
 
 $(FINAL)/$(BLOCK).lef $(FINAL)/$(BLOCK)_TT.lib $(FINAL)/$(BLOCK)_FF.lib $(FINAL)/$(BLOCK).v: $(FINAL)/$(BLOCK)_SS.lib ;
 
@@ -118,7 +141,8 @@ final: views gds
 
 ifeq ($(BLOCK),rim_top)
 $(PART)/final/rim_partition.lef $(PART)/final/rim_partition.gds $(PART)/final/rim_partition_SS.lib \
-$(PART)/final/rim_partition_TT.lib $(PART)/final/rim_partition_FF.lib: part-final ;
+$(PART)/final/rim_partition_TT.lib $(PART)/final/rim_partition_FF.lib \
+$(foreach corner,SS TT FF,$(PART)/final/rim_partition_$(corner)_min.lib): part-final ;
 endif
 
 part-final:
@@ -196,14 +220,15 @@ checks:
 	exit $$failed
 
 # LAYOUT PICTURES
-# Small PNGs of each level's placed database for the run records.
+# Small PNGs of each level's database for the run records, with a legend, a
+# scale bar and the pin sides.
 STAGE ?= 6_dpl
 pictures:
 	for level in rim_partition rim_top; do \
-	    LEVEL=$$level STAGE=$(STAGE) openroad -no_init -no_splash -exit scripts/layout_boxes.tcl 2>/dev/null \
-	        | grep -E '^(die|macro|spare|other|u_)' > build/$$level/reports/$(STAGE).boxes; \
+	    LEVEL=$$level STAGE=$(STAGE) BOXES=build/$$level/reports/$(STAGE).boxes \
+	        openroad -no_init -no_splash -exit scripts/layout_boxes.tcl > /dev/null || exit 1; \
 	    klayout -b -r scripts/layout_picture.py -rd boxes=build/$$level/reports/$(STAGE).boxes \
-	        -rd png=runs/$$level.$(STAGE).png -rd width=700; \
+	        -rd png=runs/$$level.$(STAGE).png -rd width=700 || exit 1; \
 	done
 
 clean:
@@ -253,8 +278,8 @@ own-checks:
 	    LEVEL=$$level STAGE=$(ROUTED) PARTITION_VIEW_DIR=$(abspath $(PART))/final \
 	        openroad -no_init -no_splash -exit scripts/clock_report.tcl \
 	        > build/$$level/reports/clock_report.log 2>&1 || failed=1; \
-	    grep -E '^(clk|hclk) ' build/$$level/reports/clock_report.log | sed "s/^/$$level clock: /" \
-	        || tail -n 1 build/$$level/reports/clock_report.log | sed "s/^/$$level clock: /"; \
+	    grep -E '^(clk|hclk) |^clock-pin|^port-register|^FAIL' build/$$level/reports/clock_report.log \
+	        | sed "s/^/$$level clock: /" || tail -n 1 build/$$level/reports/clock_report.log | sed "s/^/$$level clock: /"; \
 	    tb/scan_shift.sh $$level > build/$$level/reports/scan_shift.log 2>&1 || failed=1; \
 	    tail -n 1 build/$$level/reports/scan_shift.log | sed "s/^/$$level scan shift: /"; \
 	done; \
@@ -265,6 +290,11 @@ own-checks:
 	grep '^FLAT-TIMING' build/rim_top/reports/flat_timing.log | sed "s/^/flat timing: /"; \
 	tclsh scripts/ir_sum.tcl > build/rim_top/reports/ir_sum.log 2>&1 || failed=1; \
 	sed "s/^/IR sum: /" build/rim_top/reports/ir_sum.log; \
+	for level in rim_partition rim_top; do \
+	    LEVEL=$$level THREADS=4 OUT_DIR=build/$$level/reports/view_check/all sta -no_init -no_splash -exit \
+	        scripts/view_check.tcl > build/$$level/reports/view_check.log 2>&1 || failed=1; \
+	    tail -n 1 build/$$level/reports/view_check.log | sed "s/^/$$level view check: /"; \
+	done; \
 	exit $$failed
 
 # B0
@@ -341,7 +371,7 @@ b0-mutants: b0
 # folder has no stage chain, so A0 runs final first.
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_VIEWS := $(BLOCK).gds $(BLOCK).lef $(BLOCK).v $(BLOCK).func.sdc $(BLOCK).shift.sdc \
-                 $(foreach corner,SS TT FF,$(BLOCK)_$(corner).lib $(BLOCK).$(corner).spef)
+                 $(foreach corner,SS TT FF,$(BLOCK)_$(corner).lib $(BLOCK)_$(corner)_min.lib $(BLOCK).$(corner).spef)
 HANDOFF_SOURCES := $(BUILD)/$(ROUTED).odb $(BUILD)/$(ROUTED).def \
                    $(if $(filter rim_top,$(BLOCK)),$(foreach view,.lef .gds _SS.lib _TT.lib _FF.lib,$(PART)/final/rim_partition$(view)))
 
@@ -365,7 +395,7 @@ handoff:
 	          *.lib) from="$(BUILD)/$(ROUTED).odb $(if $(filter rim_top,$(BLOCK)),$(PART)/final/rim_partition_CORNER.lib)" ;; \
 	          *) from=$(BUILD)/$(ROUTED).odb ;; \
 	      esac; \
-	      corner=$$(echo $$name | sed -n 's/.*_\([STF][STF]\)\.lib$$/\1/p'); \
+	      corner=$$(echo $$name | sed -n 's/.*_\([STF][STF]\)\(_min\)\{0,1\}\.lib$$/\1/p'); \
 	      printf '%s\t%s\t%s\t%s\t%s\n' $$name $$(stat -L -c %s $$file) $$(sha256sum < $$file | cut -c1-64) $$commit \
 	          "$$(echo $$from | sed "s/CORNER/$$corner/")"; \
 	  done; \
@@ -437,11 +467,11 @@ $(B0)/rim_top/10_eco.odb: $(B0_PART)/final/rim_partition_SS.lib
 
 define b0_views
 $(B0)/$(1)/final/$(1)_SS.lib: $(B0)/$(1)/10_eco.odb
-	for corner in SS TT FF; do \
-	    CORNER=$$$$corner $$(call B0_OPENROAD,$(1)) -log $(B0)/$(1)/logs/10_views_$$$$corner.log flow/views.tcl || exit 1; \
-	done
+	rm -f $$@
+	mkdir -p $(B0)/$(1)/final $(B0)/$(1)/reports
 	cp constraints/$(1)/func.sdc $(B0)/$(1)/final/$(1).func.sdc
 	cp constraints/$(1)/shift.sdc $(B0)/$(1)/final/$(1).shift.sdc
+	$$(call view_corners,$(B0)/$(1),$$(call B0_OPENROAD,$(1)),LEVEL=$(1) PARTITION_DIR=$(B0_PART)/final KIT_LIB_DIR=$(abspath $(KIT)/lib),$(1))
 endef
 $(foreach level,rim_partition rim_top,$(eval $(call b0_views,$(level))))
 

@@ -2,7 +2,10 @@ source [file join [file dirname [info script]] lib.tcl]
 
 # One corner a session: with several loaded, every view gets the slow corner's
 # clock-to-output, which hides hold misses at the next level up. The views carry
-# no driving cell at the inputs, since the level above times its own drivers.
+# no driving cell at the clock ports (at the partition, at no input), since the
+# level above times its own drivers into them. The Liberty written here is raw:
+# view_margin.tcl corrects it after view_check.tcl has compared it with this
+# level's own STA.
 set corner $::env(CORNER)
 set out $build_dir/final
 file mkdir $out
@@ -34,12 +37,19 @@ report_checks -path_delay min -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib.tmp
-file rename -force $out/${design}_$corner.lib.tmp $out/${design}_$corner.lib
 
 # LAYOUT VIEWS
+# The netlist in every session, because the view check of each corner reads it
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $out/$design.lef.tmp
     file rename -force $out/$design.lef.tmp $out/$design.lef
-    write_verilog $out/$design.v
 }
+write_verilog $out/$design.v.tmp
+file rename -force $out/$design.v.tmp $out/$design.v
+
+# LIBERTY
+# write_timing_model leaves out the derates and keeps the latest path's
+# clock-to-output only (R19), so this view is corrected before hand-off.
+file mkdir $out/raw
+write_timing_model -library_name ${design}_$corner $out/raw/${design}_$corner.lib.tmp
+file rename -force $out/raw/${design}_$corner.lib.tmp $out/raw/${design}_$corner.lib

@@ -22,7 +22,14 @@ if {![info exists ::flow_scan_free]} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The hand-off views are written without a driver on the clock ports. The level
+# that instantiates the view times its own driver into them, and one set here
+# would be counted again inside every arc (35 ps on hclk at SS, R18 views).
+set driven_inputs [all_inputs]
+if {[info exists ::rim_abstract_view]} {
+    set driven_inputs [lmap port [all_inputs] {expr {[get_name $port] in {clk hclk} ? [continue] : $port}}]
+}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $driven_inputs
 set_load 4 [all_outputs]
 
 # BUDGETS

@@ -13,10 +13,12 @@ set eco_slew_margin 20
 set eco_rounds 3
 set eco_slew_buffer $stream_repeater
 
-# The last round times the partitions' inputs 40 ps harder: the largest gap to
-# flat timing on R15 was 22.9 ps, and the repair's estimate of a changed net
-# came out 6.1 ps better than the extracted one at sign-off. The clock's own
+# The last round times the partitions' inputs 20 ps harder. The largest gap to
+# flat timing on R15 was 22.9 ps, of which the partition view's missing derates
+# (11.7 ps on s_tdata at SS, R18 views) are now in the view itself (R19), and
+# the repair's estimate of a changed net came out 6.1 ps better than the
+# extracted one at sign-off: 22.9 - 11.7 + 6.1 = 17.3 ps. The clock's own
 # setup uncertainty is 30 ps.
-set eco_view_margin 40
+set eco_view_margin 20
 set eco_view_cells {rim_partition}
 set eco_view_clock_uncertainty 30

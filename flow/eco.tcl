@@ -330,13 +330,20 @@ for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $build_dir/reports/10_eco.drc.rpt -save_guide_updates -verbose 1} message]} {
         break
     }
+    # The log reaches the file some time after the router stops: the top's
+    # first round found no pin in it and ended there (R19 trial).
     set pin {}
-    if {[file exists $log_file]} {
-        set handle [open $log_file r]
-        foreach {line name} [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]] {
-            set pin $name
+    for {set wait 0} {$pin eq {} && $wait < 30} {incr wait} {
+        if {[file exists $log_file]} {
+            set handle [open $log_file r]
+            foreach {line name} [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]] {
+                set pin $name
+            }
+            close $handle
         }
-        close $handle
+        if {$pin eq {}} {
+            after 1000
+        }
     }
     if {$eco_route ne "changed" || $pin eq {} || $attempt >= 4 || [dict exists $cleared $pin]} {
         error "eco: detailed routing stopped ($message)"

@@ -324,26 +324,19 @@ puts "global route: $congested congested gcell edges left"
 filler_placement $fillers
 global_connect
 check_placement -verbose
-set log_file $build_dir/logs/10_eco.log
 set cleared {}
 for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $build_dir/reports/10_eco.drc.rpt -save_guide_updates -verbose 1} message]} {
+    # The router's messages are read from a copy of its output, because the
+    # log file gets them only when the session ends (R19 trial).
+    utl::teeStringBegin
+    set status [catch {detailed_route -output_drc $build_dir/reports/10_eco.drc.rpt -save_guide_updates -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$status} {
         break
     }
-    # The log reaches the file some time after the router stops: the top's
-    # first round found no pin in it and ended there (R19 trial).
     set pin {}
-    for {set wait 0} {$pin eq {} && $wait < 30} {incr wait} {
-        if {[file exists $log_file]} {
-            set handle [open $log_file r]
-            foreach {line name} [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]] {
-                set pin $name
-            }
-            close $handle
-        }
-        if {$pin eq {}} {
-            after 1000
-        }
+    foreach {line name} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+        set pin $name
     }
     if {$eco_route ne "changed" || $pin eq {} || $attempt >= 4 || [dict exists $cleared $pin]} {
         error "eco: detailed routing stopped ($message)"

@@ -41,7 +41,10 @@ Each level's ``build/<level>/handoff/`` then contains:
    * - ``<level>.lef``
      - Abstract with pins and obstructions
    * - ``<level>_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - Timing models, one corner each
+     - Timing models, one corner each, with the late clock-to-output
+   * - ``<level>_SS_min.lib``, ``_TT_min.lib``, ``_FF_min.lib``
+     - The same models with the early clock-to-output, to be read as each
+       corner's ``-min`` library
    * - ``<level>.v``
      - Routed netlist, with scan and spare cells
    * - ``<level>.SS.spef``, ``.TT.spef``, ``.FF.spef``
@@ -192,8 +195,36 @@ Liberty file per corner. In CI it takes the placed abstract
 (``build/rim_partition/abstract``), and in the full flow the routed views
 (``PARTITION_VIEWS=final``). Each Liberty file is written in a session with
 one corner loaded, because with several the fast views get the slow
-clock-to-output. The views carry no driving cell at the inputs, since the
-level above times its own drivers.
+clock-to-output. The views carry no driving cell at the clock ports (at the
+partition, at no input), since the level above times its own drivers into
+them. A driver on ``hclk`` had added 35 ps to every arc of the top's R18
+views.
+
+``write_timing_model`` leaves the 5% derates out of every arc and keeps one
+clock-to-output table, from the latest path. We therefore correct each view
+before it is handed over:
+
+- ``scripts/view_check.tcl`` compares every port of the written view with
+  the level's own STA on its routed netlist and SPEF, with OCV and the
+  clock uncertainty, in the view's context (the same drivers, loads and
+  clock at the port). It reports the worst difference by port group,
+  corner and check (setup, hold, late and early clock-to-output).
+- ``scripts/view_margin.tcl`` adds each port group's measured optimism,
+  rounded up to 0.5 ps, to the setup and hold tables. The late
+  clock-to-output is already pessimistic and is kept. The early one cannot
+  share that table, so a second file (``_min.lib``) lowers it by the
+  measured optimism over 0.95, the early derate that the level above
+  applies. The margins are listed in each library's ``comment``.
+- The comparison is run again on the corrected views and must pass before
+  the views stage ends.
+
+A Liberty cell with two ``rising_edge`` groups between the same pins was
+tried first: OpenSTA reads it without a warning and times both sides with
+the first group, so the early arc has to live in its own library. Read the
+``_min.lib`` of each corner with ``read_liberty -corner CORNER -min``, as
+the top's flow does. The sign-off command reads one Liberty per corner and
+so times the top's hold through the partitions with the late table,
+derated early. Flat timing of both levels covers those paths.
 
 The partition's LEF puts the streams on M4 (inputs west, outputs east) and
 its control, test and spare ports on M5 along the edge that faces the spine.
@@ -341,24 +372,13 @@ No check misses on the R16, R17 and R18 databases, so ``signoff/pending`` has be
      - Best figure
      - Cause
    * - partition
-     - Mutant survivors 22 and 98
-     - 29 of 30, 19 of 20 in control (passes)
-     - No case sits at the power estimate's threshold; nothing checks the
-       clock-gate enable
-   * - both
-     - ``make`` stopped during the top's ECO round 2 or 3
-     - Not met; seen by reading the flow (R17)
-     - Round 1 writes ``10_eco.odb`` before the later rounds, so the next
-       ``make`` takes it as the finished stage
+     - Mutant survivor 98
+     - 30 of 30, 19 of 20 in control (passes, R19)
+     - Changes no port (verification plan, section "Mutants"), but the
+       command's proof of that runs out of time
    * - top
-     - Margin of the stream inputs into ``u_part3``
-     - +22.9 ps at the top's sign-off, +8.8 ps flat (R16)
-     - The last ECO round ended 13.4 ps short of its own 40 ps margin
-   * - partition
-     - Clock-pin slew margin
-     - 59.87 ps against 60 ps at TT (passes)
-     - No room for a later ECO on that leaf
-   * - top
-     - Port-register skew margin
-     - 49.25 ps against 50 ps (passes; B0 49.41 ps, R17)
-     - Little room for a later ECO at the bus stages' ports
+     - Hold through the partitions' outputs at sign-off
+     - The main views' clock-to-output, derated early, is up to 29 ps later
+       than the partition's earliest paths at SS (R19)
+     - The command reads one Liberty file per corner, so the early twins
+       are not read there; flat timing of both levels times these paths

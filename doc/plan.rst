@@ -535,9 +535,15 @@ Clock trees
   built by the tree builder with BUFx12f buffers and clock wires on M4 and
   M5. The three SRAM clock pins are held out of the build and then join the
   leaf of the nearest register, so that they are not clocked ahead of the
-  flops on a tree of their own. The gated branches are brought to the mean
-  latency of the free registers by delay buffers ahead of each gate where they
-  fall short by more than 10 ps.
+  flops on a tree of their own. A leaf buffer that the builder left more
+  than 10 um from the centre of its registers moves there. The correlator's
+  and tracker's gated branches are brought to the mean latency of the free
+  registers by delay buffers ahead of each gate where they fall short by more
+  than 10 ps. The store's branch is left early, because its registers launch
+  the worst paths (into the rotators) and capture with hundreds of
+  picoseconds to spare. A spare flop joins the nearest leaf of registers
+  behind the same gate or port, and never a net that also feeds a gate or
+  a buffer.
 - Top. A trunk of BUFx12f repeaters, at most 40 um apart, runs from the
   ``clk`` pin at the north centre down the central channel to the spine, in
   the free strip 3.75 um east of the channel centre beside bus stage 1's
@@ -550,7 +556,14 @@ Clock trees
   buffers at the root of that branch then bring the mean latency of the top's
   registers to the partitions' pin arrival plus the partition's own mean
   insertion delay at SS, which the partition's views carry beside them.
-  ``hclk`` gets its own tree from its north pin.
+  The spare flops of each row get a bisection tree of their own from the
+  nearest H-tree node, one or two flops a leaf, and every leaf is delayed to
+  the same target, so that they sit with the registers they would join in
+  an ECO. ``hclk`` gets its own tree from its north pin.
+- Targets of the flow, inside the specification's limits so that a later
+  metal ECO can load any leaf: clock-pin slew at most 55 ps at TT, and port
+  registers within 45 ps of the mean arrival, at both levels
+  (``scripts/clock_report.tcl``).
 
 Floorplan
 ---------

@@ -586,6 +586,43 @@ not measured before those stages, and the table says so.
      - DRC passes; LVS passes
      - 
      - ``r18_make_signoff.rst``
+   * - R19
+     - bench, all four configurations
+     - Bench, coverage and mutants with the completed testbench
+       (``bedaa50``): every check passes; partition configurations 30 of
+       30 and 19 of 20 in control, top configurations 28 of 30 and 17 of
+       20; lines 100% at both levels; the top's 12 runs in 5.5 s
+     - 
+     - 
+     - not run
+     - not run
+     - not run
+     - 
+     - ``r19_views_and_clocks.rst``
+   * - R19
+     - partition
+     - Floorplan to views and GDS at 12 threads on ``8b95d8f`` (new clock
+       tree steps, corrected views); ``signoff run``: SIGNOFF PASS, 28
+       checks; views pass the view check at SS, TT and FF
+     - +10.8
+     - 0
+     - +5.7 (FF)
+     - 0
+     - DRC passes; LVS passes
+     - 6,274.1
+     - ``r19_views_and_clocks.rst``
+   * - R19
+     - partition, B0
+     - ``make b0-synth b0-eco-partition`` on R19's partition: 12 spare
+       cells (1 flop), 33 nets rewired, none rerouted beside them, as in
+       R13; ``signoff run``: SIGNOFF PASS, 29 checks, mutants 30 of 30
+     - +10.8
+     - 0
+     - +5.7 (FF)
+     - 0
+     - DRC passes; LVS passes
+     - 6,274.1
+     - ``r19_views_and_clocks.rst``
 
 ``make ci`` on a clean clone of commit ``0f3d044`` (2026-12-22,
 16:56 to 17:16 UTC, 19.5 minutes) reproduced R5 and R6b exactly: partition
@@ -646,3 +683,7 @@ UTC, 21.8 minutes, rc 0), on the new machine, passed beside R18's
 partition flow.
 A clean clone of ``f4b3a60`` (13:49 to 14:08 UTC) passed in 18.4 minutes,
 rc 0, on an otherwise idle machine.
+
+``.ci/run`` on a clean clone of ``e58782b`` (2026-12-25, 23:35 to 23:58
+UTC, 22.1 minutes, rc 0) passed beside R19's top flow and the partition's
+B0 sign-off.

@@ -350,6 +350,14 @@ for {set attempt 1} {1} {incr attempt} {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
+    # The stopped pass leaves the changed nets half routed, and the router then
+    # kept their 5,030 violations through 64 passes (R19 trial): they lose
+    # their wires again as well.
+    dict for {name changed} $touched {
+        if {[$changed getWire] ne "NULL"} {
+            odb::dbWire_destroy [$changed getWire]
+        }
+    }
     dict set cleared $pin [$net getName]
     puts "eco: DRT-1231 at $pin, wires of [$net getName] removed, routing again"
 }

@@ -201,8 +201,10 @@ them. A driver on ``hclk`` had added 35 ps to every arc of the top's R18
 views.
 
 ``write_timing_model`` leaves the 5% derates out of every arc and keeps one
-clock-to-output table, from the latest path. We therefore correct each view
-before it is handed over:
+clock-to-output table, from the latest path. Release 1.0's views carry both
+faults (R19 measured up to 21.3 ps of setup optimism at the partition and
+63.5 ps at the top, at SS). From R19 on, the flow corrects each view before
+it is handed over:
 
 - ``scripts/view_check.tcl`` compares every port of the written view with
   the level's own STA on its routed netlist and SPEF, with OCV and the
@@ -382,3 +384,9 @@ No check misses on the R16, R17 and R18 databases, so ``signoff/pending`` has be
        than the partition's earliest paths at SS (R19)
      - The command reads one Liberty file per corner, so the early twins
        are not read there; flat timing of both levels times these paths
+   * - top
+     - R19 layout with the corrected views and the new clock trees
+     - Not routed yet: the first ECO round stopped on DRT-1231, and the
+       retry left 5,030 router violations (R19)
+     - The retry cleared one net while the stopped pass had left 1,340
+       changed nets half routed; it now clears them all

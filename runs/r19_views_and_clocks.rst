@@ -249,5 +249,12 @@ The top's first ECO round stopped twice with DRT-1231 (no access point) on
 retry that clears such a pin's net and routes again read the pin's name
 from the session's log, and the log file gets the message only when the
 session ends, so it found none and gave up. It now reads a copy of the
-router's output (``utl::teeStringBegin``); on the third attempt it removed
-the wires of ``net10483`` and routed again.
+router's output (``utl::teeStringBegin``). On the third attempt it removed
+the wires of ``net10483`` and routed again, but the router then kept 5,030
+violations through 64 passes: the stopped pass had left the 1,340 changed
+nets half routed, and only the one net had lost its wires. The retry now
+removes the wires of every changed net again before it routes.
+
+Both stopped rounds left no ``10_eco.odb`` (``ls`` found none), and the
+next ``make`` ran the stage again. A stop in round 2, the case that had
+left round 1's database behind, was not run.

@@ -388,5 +388,5 @@ No check misses on the R16, R17 and R18 databases, so ``signoff/pending`` has be
      - R19 layout with the corrected views and the new clock trees
      - Not routed yet: the first ECO round stopped on DRT-1231, and the
        retry left 5,030 router violations (R19)
-     - The retry cleared one net while the stopped pass had left 1,340
-       changed nets half routed; it now clears them all
+     - A retry in the same session keeps the stopped pass's violations,
+       even with every changed net unrouted again

@@ -616,9 +616,9 @@ for {set attempt 1} {1} {incr attempt} {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    # The stopped pass leaves the changed nets half routed, and the router then
-    # kept their 5,030 violations through 64 passes (R19 trial): they lose
-    # their wires again as well.
+    # The stopped pass leaves the changed nets half routed, so they lose their
+    # wires again as well. The top's R19 round still kept 5,030 violations
+    # after this, through 60 passes.
     dict for {name changed} $touched {
         if {[$changed getWire] ne "NULL"} {
             odb::dbWire_destroy [$changed getWire]

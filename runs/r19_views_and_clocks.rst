@@ -251,10 +251,27 @@ from the session's log, and the log file gets the message only when the
 session ends, so it found none and gave up. It now reads a copy of the
 router's output (``utl::teeStringBegin``). On the third attempt it removed
 the wires of ``net10483`` and routed again, but the router then kept 5,030
-violations through 64 passes: the stopped pass had left the 1,340 changed
-nets half routed, and only the one net had lost its wires. The retry now
-removes the wires of every changed net again before it routes.
+violations through 64 passes. The fourth attempt also removed the wires of
+all 1,340 changed nets before routing again: the first pass fell from
+13,512 to 5,277 violations and then stayed at 5,030 for 60 passes (2,447
+shorts, 1,528 end-of-line keep-outs, 501 spacing), the same count as
+before. So the router keeps something of the stopped pass within the
+session, and clearing wires does not undo it. R19 leaves this open. The
+next step is to route again in a session of its own, from a database saved
+with the failing pin's net and the changed nets unrouted, or to find what
+takes the access points of ``u_regs/stage_nid[5]/SE`` (R18's ECO on the
+same top had no such stop).
 
 Both stopped rounds left no ``10_eco.odb`` (``ls`` found none), and the
-next ``make`` ran the stage again. A stop in round 2, the case that had
-left round 1's database behind, was not run.
+next ``make`` ran the stage again.
+
+A scripted stop then showed the case that had left round 1's database
+behind (``runs/r19_views_and_clocks/eco_stop.txt``). The script waited for
+round 2's log line of the running ``make``, stopped ``make`` and every
+OpenROAD session 60 s later (00:56:04), listed the stage's files, and ran
+``make`` again. After the stop only ``10_eco.round1.odb``, ``.def`` and
+``.v`` were there, and no ``10_eco.odb``. The next ``make`` printed no
+"inputs changed", because the stage's inputs had not changed, and still ran
+the stage, since its target was missing: its log starts with ``eco: round 1
+of at most 3, from 9_route``, and round 1 had removed the round files of
+the stopped run. That round 1 was stopped as well, after the check.

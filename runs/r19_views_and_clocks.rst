@@ -238,7 +238,8 @@ limits to compare in that build folder):
 ``make b0-synth b0-eco-partition`` then made B0 on it with the same 12 spare
 cells (one flop) and 33 rewired nets as on R13, and no other net rerouted.
 Its sign-off ended SIGNOFF PASS, 29 checks (setup +10.8 ps, hold +5.7 ps,
-27.40 mW), and ``scripts/base_layer_xor.py`` found B0's GDS clean against
+27.40 mW), its views passed the view check at SS, TT and FF after their
+margins, and ``scripts/base_layer_xor.py`` found B0's GDS clean against
 A0's on 31 layers (16,619,690 shapes).
 
 Router retry

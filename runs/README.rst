@@ -686,4 +686,6 @@ rc 0, on an otherwise idle machine.
 
 ``.ci/run`` on a clean clone of ``e58782b`` (2026-12-25, 23:35 to 23:58
 UTC, 22.1 minutes, rc 0) passed beside R19's top flow and the partition's
-B0 sign-off.
+B0 sign-off. Clean clones of ``d8b9f92`` (25.3 minutes, beside the top's
+ECO) and ``3c93ee4`` (01:01 to 01:20 UTC on 2026-12-26, 18.6 minutes, an
+otherwise idle machine) passed as well, rc 0.

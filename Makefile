@@ -82,7 +82,7 @@ $(eval $(call stage,6_dpl,5_scan.odb,detail_place))
 $(eval $(call stage,7_cts,6_dpl.odb,cts))
 $(eval $(call stage,8_grt,7_cts.odb,global_route))
 $(eval $(call stage,9_route,8_grt.odb,detail_route))
-$(eval $(call stage,10_eco,9_route.odb,eco,flow/extract.tcl))
+$(eval $(call stage,10_eco,9_route.odb,eco,flow/extract.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_finish.tcl))
 
 cts:   $(BUILD)/7_cts.odb
 grt:   $(BUILD)/8_grt.odb
@@ -459,7 +459,7 @@ b0-eco: b0-eco-top
 b0-eco-partition: $(B0_PART)/final/rim_partition.gds $(B0_PART)/final/rim_partition_SS.lib
 b0-eco-top: $(B0)/rim_top/final/rim_top.gds $(B0)/rim_top/final/rim_top_SS.lib
 
-$(B0)/%/10_eco.odb: $(A0_ROUTED)/%/10_eco.odb eco/b0_eco.tcl | $(KIT)/lib/.unpacked
+$(B0)/%/10_eco.odb: $(A0_ROUTED)/%/10_eco.odb eco/b0_eco.tcl eco/b0_routing.tcl eco/b0_route.tcl eco/b0_finish.tcl | $(KIT)/lib/.unpacked
 	mkdir -p $(B0)/$*/logs
 	A0_ODB=$< $(call B0_OPENROAD,$*) -log $(B0)/$*/logs/10_eco.log eco/b0_eco.tcl
 

@@ -588,70 +588,20 @@ puts "b0: [dict size $touched] nets rewired"
 global_route -end_incremental -congestion_report_file $build_dir/reports/10_eco.congestion.rpt
 
 # A pin that the ECO did not touch can stop the router with DRT-1231 (no access
-# point), as it did 21 minutes into the top's first pass (R12). The net of each
-# such pin then loses its wires too, and the router starts again.
+# point), as it did 21 minutes into the top's first pass (R12): a wire kept
+# from A0 ends on the pin inside one of the router's tiles while none of the
+# pin's access points lies in that tile. The net of that pin then loses its
+# wires, and the router starts again in a session of its own that reads the
+# saved database (eco/b0_route.tcl): within the stopped session the router
+# keeps what its stopped pass built (the top's A0 ECO in R19 stayed at 5,030
+# violations through 60 passes; in a new session it ended at 0, R20).
+source [file join [file dirname [info script]] b0_routing.tcl]
+
 set cleared {}
-for {set attempt 1} {1} {incr attempt} {
-    # The router's messages are read from a copy of its output, because the
-    # log file gets them only when the session ends (R19 trial).
-    utl::teeStringBegin
-    set status [catch {detailed_route -output_drc $build_dir/reports/10_eco.drc.rpt -save_guide_updates -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$status} {
-        break
-    }
-    set pin {}
-    foreach {line name} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
-        set pin $name
-    }
-    if {$pin eq {} || $attempt >= 4 || [dict exists $cleared $pin]} {
-        error "b0: detailed routing stopped ($message)"
-    }
-    set split [string last / $pin]
-    set inst [$db_block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-        error "b0: detailed routing stopped at $pin, which is not in the database"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    # The stopped pass leaves the changed nets half routed, so they lose their
-    # wires again as well. The top's R19 round still kept 5,030 violations
-    # after this, through 60 passes.
-    dict for {name changed} $touched {
-        if {[$changed getWire] ne "NULL"} {
-            odb::dbWire_destroy [$changed getWire]
-        }
-    }
-    dict set cleared $pin [$net getName]
-    puts "b0: DRT-1231 at $pin, wires of [$net getName] removed, routing again"
+file delete $build_dir/10_eco.retry.odb $build_dir/10_eco.retry.tcl
+set pin [b0_detailed_route]
+if {$pin ne {}} {
+    b0_hand_over $pin 1
+} else {
+    source $b0_dir/b0_finish.tcl
 }
-puts "b0: [dict size $cleared] nets cleared after DRT-1231"
-set violations 0
-if {[file exists $build_dir/reports/10_eco.drc.rpt]} {
-    set handle [open $build_dir/reports/10_eco.drc.rpt r]
-    set violations [regexp -all -line {^\s*violation type} [read $handle]]
-    close $handle
-}
-puts "router violations: $violations"
-
-# WIRES AFTER
-set rerouted 0
-foreach net [$db_block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {[dict exists $touched $name]} continue
-    if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne [wire_signature $net]} {
-        incr rerouted
-    }
-}
-puts "b0: $rerouted nets rerouted beside the [dict size $touched] rewired"
-
-check_antennas -report_file $build_dir/reports/10_eco.antenna.rpt
-check_supplies 1
-# The database goes last, because make takes it as the stage's end
-write_def $build_dir/10_eco.def
-write_verilog $build_dir/10_eco.v
-save_stage 10_eco
-puts "stage time [expr {[clock seconds] - $started}] s"

@@ -1,0 +1,193 @@
+source [file join [file dirname [info script]] lib.tcl]
+
+# ECO ON THE ROUTED DATABASE: SETTINGS AND PROCEDURES
+# Read by flow/eco.tcl (repair, legalisation, global route and the first
+# detailed route of a round) and by flow/eco_route.tcl (a detailed route
+# again in a session of its own), which both end in flow/eco_finish.tcl.
+set ::clock_tree_built 1
+
+# Level settings
+set eco_slew_margin 10
+set eco_route all
+set eco_rounds 1
+if {[file exists $flow_dir/$block/eco.tcl]} {
+    source $flow_dir/$block/eco.tcl
+}
+
+# A later round starts from the database that the round before it saved.
+# Each round saves its own database, and 10_eco.odb, the stage's target,
+# appears only when the last round has ended: a stop in a later round left
+# round 1's database behind as the finished stage (R17). Round 1 removes what
+# an earlier run of the stage left (flow/eco.tcl).
+set eco_round 1
+if {[info exists ::env(ECO_ROUND)]} {
+    set eco_round $::env(ECO_ROUND)
+}
+set round_database 10_eco.round$eco_round
+if {$eco_round == 1} {
+    set eco_input 9_route
+    set round_tag 10_eco
+} else {
+    set eco_input 10_eco.round[expr {$eco_round - 1}]
+    set round_tag 10_eco.round$eco_round
+}
+
+# PARASITICS
+# One set of extraction rules for every corner. The resizer estimates the nets
+# that it changes from placement; every other net keeps its extracted values.
+# The routed database is extracted in a session of its own, because the
+# extraction rewrites the wires that this session routes around later: with
+# the rewritten wires kept, the detailed router's first pass ended at 410,621
+# violations and stopped on nets whose pins it had not reached (R14 trial).
+proc read_extracted {name {database {}}} {
+    global kit_dir build_dir flow_dir
+    set spef $build_dir/reports/$name.spef
+    if {$database ne {}} {
+        exec env EXTRACT_ODB=$database EXTRACT_SPEF=$spef openroad -threads [thread_count] -no_init -no_splash -exit \
+            -log $build_dir/logs/$name.extract.log $flow_dir/extract.tcl > /dev/null 2>@ stderr
+    } else {
+        extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+        write_spef $spef
+    }
+    foreach corner {SS FF} {
+        read_spef -corner $corner $spef
+    }
+}
+proc report_eco_timing {label} {
+    foreach {kind corner} {max SS min FF} {
+        set slack [worst_slack -$kind]
+        puts [format "eco %s: worst %s slack %.1f ps at %s" $label [expr {$kind eq "max" ? "setup" : "hold"}] $slack $corner]
+    }
+    report_tns -digits 1
+}
+
+# PARTITION VIEW MARGIN
+# A hardened partition is timed here through its Liberty view, whose input
+# checks are single values. On R15 the flat netlist with the partition's own
+# parasitics gave 15.0 to 22.9 ps less setup slack than the view on each
+# partition's worst stream input, and -0.6 ps into u_part3. The last round
+# therefore adds a setup margin on every check at a partition's clock pin.
+# A pin's uncertainty replaces the clock's, so the margin is added to it.
+proc add_view_margin {} {
+    global eco_round eco_rounds eco_view_margin eco_view_cells eco_view_clock_uncertainty
+    if {$eco_round != $eco_rounds || ![info exists eco_view_margin]} {
+        return
+    }
+    set pins {}
+    foreach cell $eco_view_cells {
+        foreach instance [get_cells -quiet -filter "ref_name == $cell" *] {
+            lappend pins {*}[get_pins -quiet [get_full_name $instance]/clk]
+        }
+    }
+    if {![llength $pins]} {
+        error "eco: a view margin is set, but no instance of $eco_view_cells has a clk pin"
+    }
+    set_clock_uncertainty -setup [expr {$eco_view_clock_uncertainty + $eco_view_margin}] $pins
+    puts [format "eco: setup margin %.1f ps at %d partition clock pins" $eco_view_margin [llength $pins]]
+}
+
+# Pins and wire size of a net, to find what the repair changed
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+proc wire_signature {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return -
+    }
+    return [list [$wire length] [$wire count]]
+}
+
+# Layer shares of the level's global route, also for an incremental route
+proc set_route_adjustments {} {
+    global signal_layers route_adjustments
+    set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+    if {[info exists route_adjustments]} {
+        dict for {layer share} $route_adjustments {
+            set_global_routing_layer_adjustment $layer $share
+        }
+    }
+}
+
+# DETAILED ROUTE
+# Runs the detailed router on the level's database in this session. Returns
+# an empty string when the router ends, and the pin of a DRT-1231 stop (no
+# access point) when it stops on one; any other stop is an error. The
+# router's messages are read from a copy of its output, because the log file
+# gets them only when the session ends (R19 trial).
+proc eco_detailed_route {} {
+    global build_dir
+    utl::teeStringBegin
+    set status [catch {detailed_route -output_drc $build_dir/reports/10_eco.drc.rpt -save_guide_updates -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$status} {
+        return {}
+    }
+    set pin {}
+    foreach {line name} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+        set pin $name
+    }
+    if {$pin eq {}} {
+        error "eco: detailed routing stopped ($message)"
+    }
+    return $pin
+}
+
+# ROUTING AGAIN IN A SESSION OF ITS OWN
+# A pin that the ECO did not touch can stop the router with DRT-1231: a wire
+# kept from the routed database ends on the pin inside one of the router's
+# tiles while none of the pin's access points lies in that tile. The net of
+# that pin then loses its wires, and the router starts again. Within the
+# stopped session it kept what the stopped pass had built: the top's R19
+# round stayed at 5,030 violations through 60 passes, with that net and all
+# 1,340 changed nets unrouted again. So the database is saved, the router runs
+# in a new session that reads it (flow/eco_route.tcl), and that session ends
+# the round. The stopped pass writes nothing to the database. The changed
+# nets, the wire sizes before the repair and the cleared pins go along in a
+# Tcl file beside the saved database.
+proc eco_hand_over {pin attempt} {
+    global build_dir flow_dir eco_round round_database round_tag touched before_wires cleared area_before started
+    set db_block [ord::get_db_block]
+    if {[dict exists $cleared $pin] || $attempt >= 4} {
+        error "eco: detailed routing stopped at $pin again, attempt $attempt"
+    }
+    set split [string last / $pin]
+    set inst [$db_block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+        error "eco: detailed routing stopped at $pin, which is not in the database"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    dict set cleared $pin [$net getName]
+    set unrouted 0
+    dict for {name changed} $touched {
+        if {[$changed getWire] ne "NULL"} {
+            odb::dbWire_destroy [$changed getWire]
+            incr unrouted
+        }
+    }
+    set next [expr {$attempt + 1}]
+    puts "eco: DRT-1231 at $pin, wires of [$net getName] removed ($unrouted changed nets had wires),\
+        routing again in a session of its own (log $round_tag.route$next.log)"
+    set handle [open $build_dir/$round_database.retry.tcl.tmp w]
+    puts $handle "# Written by flow/eco.tcl or flow/eco_route.tcl for the next routing attempt"
+    puts $handle [list set touched_names [dict keys $touched]]
+    puts $handle [list set before_wires $before_wires]
+    puts $handle [list set cleared $cleared]
+    puts $handle [list set area_before $area_before]
+    puts $handle [list set started $started]
+    close $handle
+    file rename -force $build_dir/$round_database.retry.tcl.tmp $build_dir/$round_database.retry.tcl
+    save_stage $round_database.retry
+    exec env ECO_ROUND=$eco_round ECO_ATTEMPT=$next openroad -threads [thread_count] -no_init -no_splash -exit \
+        -log $build_dir/logs/$round_tag.route$next.log $flow_dir/eco_route.tcl > /dev/null 2>@ stderr
+}

@@ -70,7 +70,7 @@ $(BUILD)/$(1).sig: $(BUILD)/$(2) $(VIEWS) FORCE
 	@$(STAMP) $$@ $(BUILD)/$(2) $(VIEWS) flow/$(3).tcl $(wildcard flow/$(BLOCK)/$(3).tcl) $(4) $(STAGE_SETUP) "$(TOOLS)"
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).sig
-	$(OPENROAD) -log $(BUILD)/logs/$(1).log flow/$(3).tcl
+	$(if $(5),$(5),$(OPENROAD) -log $(BUILD)/logs/$(1).log flow/$(3).tcl)
 endef
 
 $(eval $(call stage,2_floorplan,1_synth.v,floorplan))
@@ -82,7 +82,10 @@ $(eval $(call stage,6_dpl,5_scan.odb,detail_place))
 $(eval $(call stage,7_cts,6_dpl.odb,cts))
 $(eval $(call stage,8_grt,7_cts.odb,global_route))
 $(eval $(call stage,9_route,8_grt.odb,detail_route))
-$(eval $(call stage,10_eco,9_route.odb,eco,flow/extract.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_finish.tcl))
+# The ECO's sessions run one after another from flow/eco.sh
+ECO_DRIVER = BLOCK=$(BLOCK) BUILD_DIR=$(BUILD) KIT_LIB_DIR=$(abspath $(KIT)/lib) \
+             PARTITION_VIEW_DIR=$(abspath $(PART)/$(PARTITION_VIEWS)) THREADS=$(THREADS) flow/eco.sh
+$(eval $(call stage,10_eco,9_route.odb,eco,flow/eco.sh flow/extract.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_finish.tcl,$(ECO_DRIVER)))
 
 cts:   $(BUILD)/7_cts.odb
 grt:   $(BUILD)/8_grt.odb

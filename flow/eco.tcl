@@ -12,7 +12,7 @@ set started [clock seconds]
 if {$eco_round == 1} {
     file delete {*}[glob -nocomplain $build_dir/10_eco.odb $build_dir/10_eco.def $build_dir/10_eco.v \
         $build_dir/10_eco.round*.odb $build_dir/10_eco.round*.def $build_dir/10_eco.round*.v \
-        $build_dir/10_eco.round*.tcl]
+        $build_dir/10_eco.round*.tcl $build_dir/10_eco.next]
 }
 puts "eco: round $eco_round of at most $eco_rounds, from $eco_input"
 

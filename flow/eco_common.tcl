@@ -149,7 +149,7 @@ proc eco_detailed_route {} {
 # round stayed at 5,030 violations through 60 passes, with that net and all
 # 1,340 changed nets unrouted again. So the database is saved, the router runs
 # in a new session that reads it (flow/eco_route.tcl), and that session ends
-# the round. The stopped pass writes nothing to the database. The changed
+# the round; in R20 that route ended at 0 violations in both rounds it took. The stopped pass writes nothing to the database. The changed
 # nets, the wire sizes before the repair and the cleared pins go along in a
 # Tcl file beside the saved database.
 proc eco_hand_over {pin attempt} {
@@ -177,7 +177,7 @@ proc eco_hand_over {pin attempt} {
     }
     set next [expr {$attempt + 1}]
     puts "eco: DRT-1231 at $pin, wires of [$net getName] removed ($unrouted changed nets had wires),\
-        routing again in a session of its own (log $round_tag.route$next.log)"
+        routing again in a session of its own"
     set handle [open $build_dir/$round_database.retry.tcl.tmp w]
     puts $handle "# Written by flow/eco.tcl or flow/eco_route.tcl for the next routing attempt"
     puts $handle [list set touched_names [dict keys $touched]]
@@ -188,6 +188,21 @@ proc eco_hand_over {pin attempt} {
     close $handle
     file rename -force $build_dir/$round_database.retry.tcl.tmp $build_dir/$round_database.retry.tcl
     save_stage $round_database.retry
-    exec env ECO_ROUND=$eco_round ECO_ATTEMPT=$next openroad -threads [thread_count] -no_init -no_splash -exit \
-        -log $build_dir/logs/$round_tag.route$next.log $flow_dir/eco_route.tcl > /dev/null 2>@ stderr
+    eco_next "route $eco_round $next"
+}
+
+# NEXT SESSION
+# flow/eco.sh runs the stage's sessions one after another, and each session
+# names the next in 10_eco.next as its last act: "round N", "route N A"
+# (round N's detailed route, attempt A) or "done". A session that ends
+# without naming one fails the stage. Each session used to start the next
+# and wait for it, so that up to five held the top's design at once (three
+# of them 27.3 GB resident at one time in R20, on a 47 GB machine).
+proc eco_next {step} {
+    global build_dir
+    set handle [open $build_dir/10_eco.next.tmp w]
+    puts $handle $step
+    close $handle
+    file rename -force $build_dir/10_eco.next.tmp $build_dir/10_eco.next
+    puts "eco: next session: $step"
 }

@@ -56,7 +56,7 @@ puts "stage time [expr {[clock seconds] - $started}] s"
 # lost 15.6 fF of coupling to such a neighbour (28.7 to 12.8 fF), and its hold
 # slack at FF fell from +26.0 ps as repaired to -12.1 ps (R14). Another round
 # repairs what the new wires left, in a session of its own that reads the
-# saved database.
+# saved database (flow/eco.sh starts it).
 set misses [expr {[worst_slack -max] < 0 || [worst_slack -min] < 0 || $slew_misses > 0}]
 # A round before the last also goes on while a partition input has less
 # setup slack than the last round's margin, so that the margin is repaired.
@@ -75,9 +75,8 @@ if {!$misses && $eco_round < $eco_rounds && [info exists eco_view_margin]} {
 }
 if {$misses && $eco_round < $eco_rounds} {
     set next [expr {$eco_round + 1}]
-    puts "eco: round $eco_round leaves misses, round $next follows (log 10_eco.round$next.log)"
-    exec env ECO_ROUND=$next openroad -threads [thread_count] -no_init -no_splash -exit \
-        -log $build_dir/logs/10_eco.round$next.log $flow_dir/eco.tcl > /dev/null 2>@ stderr
+    puts "eco: round $eco_round leaves misses, round $next follows"
+    eco_next "round $next"
 } else {
     if {$misses} {
         puts "eco: round $eco_round leaves misses, and no round is left"
@@ -90,4 +89,5 @@ if {$misses && $eco_round < $eco_rounds} {
         file rename -force $build_dir/10_eco.$extension.tmp $build_dir/10_eco.$extension
     }
     puts "eco: round $eco_round is the last, $round_database saved as 10_eco"
+    eco_next done
 }

@@ -562,6 +562,63 @@ if {$block eq "rim_partition"} {
     rewire [$out_buffer findITerm A] [gate ao22 read_data_2 [list $read_data $read_data $read $level] [list [center $out_buffer]]]
 }
 
+# LONG NETS
+# A new gate's output net whose loads sit far from it gets a spare buffer
+# halfway to its far loads. In R20 the top's second synchronizer stage took
+# the nearest free hclk spare flop, 118 um north of the first stage's, and the
+# spare inverter between them (INVx1, 160 um to the D pin) gave 0.3644 ns of
+# slew at SS against 0.32 ns at sign-off. In the same run at SS, spare INVx1
+# outputs gave 0.208 ns at 91 um and 0.273 ns at 110 um (three loads), and a
+# NOR2x1 0.242 ns at 109 um; a straight line through 110 and 160 um reaches
+# 0.32 ns at about 135 um. A net of over 120 um therefore gets a buffer, and
+# the loads beyond half of that move to it.
+set b0_repeat_um 120
+proc load_distance_um {driver iterm} {
+    global dbu
+    lassign [center $driver] dx dy
+    lassign [center [$iterm getInst]] lx ly
+    return [expr {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu)}]
+}
+set repeated 0
+foreach row $used {
+    lassign $row name kind inst
+    if {$kind eq "flop"} continue
+    set net [[$inst findITerm [dict get $output_pins $kind]] getNet]
+    set far {}
+    set longest 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        set distance [load_distance_um $inst $iterm]
+        set longest [expr {max($longest, $distance)}]
+        if {$distance > $b0_repeat_um / 2.0} {
+            lappend far $iterm
+        }
+    }
+    if {$longest <= $b0_repeat_um} continue
+    lassign [center $inst] x y
+    set fx 0
+    set fy 0
+    foreach iterm $far {
+        lassign [center [$iterm getInst]] lx ly
+        incr fx $lx
+        incr fy $ly
+    }
+    set mx [expr {($x + $fx / [llength $far]) / 2}]
+    set my [expr {($y + $fy / [llength $far]) / 2}]
+    set buffer [take_spare buf $mx $my]
+    rewire [$buffer findITerm A] $net
+    set out [odb::dbNet_create $db_block b0_${name}_repeated]
+    rewire [$buffer findITerm Y] $out
+    foreach iterm $far {
+        rewire $iterm $out
+    }
+    lappend used [list ${name}_repeater buf $buffer [list [$net getName]] [list [distance_um $buffer $net]]]
+    puts [format "b0: %s reaches %.1f um, a spare buffer drives its %d loads beyond %.0f um" \
+        [$net getName] $longest [llength $far] [expr {$b0_repeat_um / 2.0}]]
+    incr repeated
+}
+puts "b0: $repeated new nets over $b0_repeat_um um given a spare buffer"
+
 # GATE LIST
 set flops [llength [lsearch -all -index 1 $used flop]]
 puts [format "b0: %d spare cells used, %d of them flops" [llength $used] $flops]

@@ -177,7 +177,10 @@ proc nearest_node {x y} {
 # the centre of each part, so every register sits behind the same number of
 # buffers. The builder would cluster the 5 um wide fences into leaves of about
 # 40 flops with long wires, which left 29 clock pins over the slew limit (R11).
-set leaf_sinks 64
+# Leaves of 64 registers, each on a BUFx12f over about 20 um of fence, ended
+# at 36.3 to 55.2 ps of slew at TT on R20's routed top, the worst above the
+# flow's 55 ps target; leaves of 32 halve the load on every leaf buffer.
+set leaf_sinks 32
 proc sink_centre {sinks} {
     set xs {}
     set ys {}

@@ -37,9 +37,12 @@ puts [format "%-6s %-6s %8s %9s %9s %9s %9s" clock corner sinks min_ps mean_ps m
 dict for {clock pins} $latencies {
     foreach corner $corners {
         set values {}
-        dict for {pin corners} $pins {
-            if {[dict exists $corners $corner]} {
-                lappend values [expr {[dict get $corners $corner] * 1e12}]
+        # The loop's dictionary must not take the name of the corner list:
+        # named "corners", it replaced the list after the first clock, and the
+        # top's second clock was looked up at a latency value (R20).
+        dict for {pin pin_corners} $pins {
+            if {[dict exists $pin_corners $corner]} {
+                lappend values [expr {[dict get $pin_corners $corner] * 1e12}]
             }
         }
         if {![llength $values]} {

@@ -103,20 +103,23 @@ $(FINAL)/views.sig: $(BUILD)/$(ROUTED).odb $(VIEWS) FORCE
 	@$(STAMP) $@ $(BUILD)/$(ROUTED).odb $(VIEWS) flow/views.tcl scripts/view_check.tcl scripts/view_margin.tcl \
 	    $(STAGE_SETUP) "$(TOOLS)"
 
-# Each corner's view is written, compared with the level's own STA, corrected
-# by the margins found, and compared again, which must pass. The SS corner goes
+# Each corner's view is written, compared with the level's own STA (at the
+# top also with flat timing of both levels), corrected by the margins found,
+# and compared again, which must pass. Against its own STA alone, R20's
+# corrected top view stayed up to 11.6 ps optimistic on fft_tdata setup at
+# SS against flat timing. The SS corner goes
 # last and its main Liberty is renamed last, because that file is the target:
 # a stop in an earlier step then leaves no finished stage.
 define view_corners
 	for corner in TT FF SS; do \
 	    CORNER=$$corner $(2) -log $(1)/logs/10_views_$$corner.log flow/views.tcl || exit 1; \
-	    $(3) CORNERS=$$corner REFERENCES=own FINAL_DIR=$(1)/final VIEW_DIR=$(1)/final/raw \
+	    $(3) CORNERS=$$corner FINAL_DIR=$(1)/final VIEW_DIR=$(1)/final/raw \
 	        OUT_DIR=$(1)/reports/view_check/raw_$$corner sta -no_init -no_splash -exit scripts/view_check.tcl \
 	        > $(1)/logs/10_view_check_raw_$$corner.log 2>&1; \
 	    status=$$?; [ $$status -le 1 ] || { tail -n 3 $(1)/logs/10_view_check_raw_$$corner.log; exit 1; }; \
 	    $(3) CORNER=$$corner REPORT=$(1)/reports/view_check/raw_$$corner/view_check.tsv \
 	        RAW=$(1)/final/raw/$(4)_$$corner.lib OUT_DIR=$(1)/final tclsh scripts/view_margin.tcl || exit 1; \
-	    $(3) CORNERS=$$corner REFERENCES=own FINAL_DIR=$(1)/final VIEW_DIR=$(1)/final \
+	    $(3) CORNERS=$$corner FINAL_DIR=$(1)/final VIEW_DIR=$(1)/final \
 	        OUT_DIR=$(1)/reports/view_check/$$corner sta -no_init -no_splash -exit scripts/view_check.tcl \
 	        > $(1)/logs/10_view_check_$$corner.log 2>&1 || { tail -n 3 $(1)/logs/10_view_check_$$corner.log; exit 1; }; \
 	    tail -n 1 $(1)/logs/10_view_check_$$corner.log | sed "s/^/$$corner /"; \

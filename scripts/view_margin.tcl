@@ -17,8 +17,9 @@ foreach path [list $report $raw] {
 }
 
 # MARGINS
-# The worst optimism of each check and port group against the level's own STA,
-# from view_check.tcl's table of the written view, rounded up to 0.5 ps.
+# The worst optimism of each check and port group against every reference in
+# view_check.tcl's table of the written view (the level's own STA, and at the
+# top flat timing of both levels too), rounded up to 0.5 ps.
 set handle [open $report r]
 set header [split [gets $handle] \t]
 set expected {level reference corner check group clock worst_optimism_ps port view_ps reference_ps ports optimistic_ports}

@@ -219,6 +219,12 @@ it is handed over:
   applies. The margins are listed in each library's ``comment``.
 - The comparison is run again on the corrected views and must pass before
   the views stage ends.
+- At the top both checks compare with flat timing of both levels as well
+  as with the top's own STA, and the margins cover the larger difference.
+  Against its own STA alone, R20's corrected top view was still up to
+  11.6 ps optimistic on ``fft_tdata`` setup at SS against flat timing; with
+  both references the SS view passes, with 39.0 ps of setup margin on
+  ``fft_tdata`` (R20 record, section "Views against flat timing").
 
 A Liberty cell with two ``rising_edge`` groups between the same pins was
 tried first: OpenSTA reads it without a warning and times both sides with

@@ -623,6 +623,42 @@ not measured before those stages, and the table says so.
      - DRC passes; LVS passes
      - 6,274.1
      - ``r19_views_and_clocks.rst``
+   * - R20
+     - top
+     - R19's top through its ECO on ``9cdb11f`` (two DRT-1231 stops, each
+       routed again in a session of its own to 0 violations), views and
+       GDS; ``make signoff`` in the same build folder: SIGNOFF PASS, 29
+       checks; clock pin 55.22 ps at TT, over the flow's 55 ps target
+     - +14.5
+     - 0
+     - +9.8 (FF)
+     - 0
+     - DRC passes; LVS passes
+     - 2,393.4
+     - ``r20_top_routing.rst``
+   * - R20
+     - partition, partition B0
+     - same ``make signoff``: partition SIGNOFF PASS (28 checks) and B0
+       SIGNOFF PASS (29 checks), every figure as in R19
+     - +10.8
+     - 0
+     - +5.7 (FF)
+     - 0
+     - DRC passes; LVS passes
+     - 6,274.1
+     - ``r20_top_routing.rst``
+   * - R20
+     - top, B0
+     - same ``make signoff``: 25 spare cells, 58 nets rewired; SIGNOFF FAIL
+       on ``electrical`` (0.3644 ns of slew at SS on a synchronizer D pin
+       160 um from its spare inverter); flat timing and IR sum of B0 met
+     - +14.4
+     - 0
+     - +9.8 (FF)
+     - 0
+     - DRC passes; LVS passes
+     - 2,393.4
+     - ``r20_top_routing.rst``
 
 ``make ci`` on a clean clone of commit ``0f3d044`` (2026-12-22,
 16:56 to 17:16 UTC, 19.5 minutes) reproduced R5 and R6b exactly: partition
@@ -669,6 +705,12 @@ R12 replaces ``rim_partition.10_eco.png`` with its own routed partition and adds
 ``rim_top.8_grt.png`` and the congestion maps ``rim_top.r11.congestion.png`` and
 ``rim_top.r12.congestion.png``. R11 added ``rim_partition.10_eco.png`` and ``rim_top.10_eco.png``, both levels
 after their ECO, drawn the same way.
+
+R20 redraws ``rim_partition.10_eco.png`` and ``rim_top.10_eco.png`` from
+its own databases (the partition's is R19's, unchanged) with the legend,
+the scale bar, the pin sides and, at the top, the partitions' names
+(``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py``, run by hand
+as ``make pictures STAGE=10_eco`` does, on R20's build folder).
 
 ``.ci/run`` on a clean clone of ``a6c1a2d`` (2026-12-24, 20:32 to 21:08
 UTC, 35.2 minutes, rc 0) passed beside the top's flat timing runs and the

@@ -369,7 +369,7 @@ and 1.01%, no placement, base-layer, pin or outline change against A0).
 Open misses
 -----------
 
-No check misses on the R16, R17 and R18 databases, so ``signoff/pending`` has been removed. The
+No check misses on the R16, R17 and R18 databases, so ``signoff/pending`` has been removed; R20's and R21's misses are listed below. The
 *Jhumar-RIM* README, section "What is open", lists what is still to run.
 
 .. list-table::
@@ -391,8 +391,16 @@ No check misses on the R16, R17 and R18 databases, so ``signoff/pending`` has be
      - The command reads one Liberty file per corner, so the early twins
        are not read there; flat timing of both levels times these paths
    * - top
-     - R19 layout with the corrected views and the new clock trees
-     - Not routed yet: the first ECO round stopped on DRT-1231, and the
-       retry left 5,030 router violations (R19)
-     - A retry in the same session keeps the stopped pass's violations,
-       even with every changed net unrouted again
+     - B0 on a top of release 1.1's flow
+     - R20's B0 failed sign-off on slew, 0.3644 ns at SS against 0.32 at a
+       synchronizer D pin; routed with ``b814b85`` outside ``make``, 52.0 ps
+       there and no slew violation at SS (R20), not signed off
+     - A spare inverter drove a D pin 160 um away; new B0 nets over 120 um
+       now get a spare buffer
+   * - top
+     - Flat timing of R21 (fenced clock leaves of 32)
+     - func setup -1.0 ps at SS on ``bw_in_valid`` into bus stage 0's clock
+       gate enable; +3.1 ps at sign-off (R21)
+     - The ECO stopped with +6.1 ps on that path in its own timing, which
+       differs from flat timing by 7.1 ps there; the ECO leaves the top's
+       own paths no margin

@@ -659,6 +659,20 @@ not measured before those stages, and the table says so.
      - DRC passes; LVS passes
      - 2,393.4
      - ``r20_top_routing.rst``
+   * - R21
+     - top
+     - R20's top from its clock tree with fenced leaves of 32 (``7929238``),
+       ECO in two rounds without a stop, views corrected against flat timing
+       too and GDS on ``3f4faba``; ``make signoff-top``: SIGNOFF PASS, 29
+       checks; clock pin 27.71 ps at TT; view check PASS against own STA and
+       flat timing
+     - +3.1
+     - 0
+     - +8.3 (FF)
+     - 0
+     - DRC passes; LVS passes
+     - 2,392.0
+     - ``r21_top_leaves.rst``
 
 ``make ci`` on a clean clone of commit ``0f3d044`` (2026-12-22,
 16:56 to 17:16 UTC, 19.5 minutes) reproduced R5 and R6b exactly: partition

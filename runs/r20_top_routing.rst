@@ -188,7 +188,7 @@ the bus stages, each a BUFx12f driving 64 registers over about 20 um of the
 5 um wide fence; the 24 leaves range from 36.3 to 55.2 ps with the same
 fanout and span, so the routing of each leaf decides. It is above the flow's
 own 55 ps target and below the 60 ps limit. ``7929238`` builds those
-leaves of 32 registers (R21 below).
+leaves of 32 registers; R21 (``runs/r21_top_leaves.rst``) measures them.
 
 The top's B0
 ------------

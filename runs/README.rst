@@ -745,3 +745,9 @@ UTC, 22.1 minutes, rc 0) passed beside R19's top flow and the partition's
 B0 sign-off. Clean clones of ``d8b9f92`` (25.3 minutes, beside the top's
 ECO) and ``3c93ee4`` (01:01 to 01:20 UTC on 2026-12-26, 18.6 minutes, an
 otherwise idle machine) passed as well, rc 0.
+
+``.ci/run`` on a clean clone of ``3f4faba`` (2026-12-26, 05:08 to 05:38
+UTC, 29.6 minutes at ``nice`` 15, rc 0) passed beside R21's top flow and
+the B0 run on R20's top. A clean clone
+of ``90936e2`` (06:35 to 06:57 UTC, an otherwise idle machine) passed in
+21.6 minutes, rc 0; the later commit changes documents only.

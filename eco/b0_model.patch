@@ -1,6 +1,6 @@
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
---- a/model/gen_cases.py	2026-12-25 21:37:38.709901450 +0000
-+++ b/model/gen_cases.py	2026-12-25 21:37:38.907982876 +0000
+--- a/model/gen_cases.py	2026-12-26 16:49:16.891730385 +0000
++++ b/model/gen_cases.py	2026-12-26 16:49:41.515889795 +0000
 @@ -12,7 +12,7 @@
  
  SUBCARRIER_SPACING = 30e3
@@ -10,7 +10,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  # AGGRESSOR SEQUENCE
-@@ -75,6 +75,8 @@
+@@ -78,6 +78,8 @@
      burst_beats: int = 24
      threshold_rbs: tuple = ()
      threshold_symbol: int = 0
@@ -19,7 +19,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  def delay_to_slope(delay):
-@@ -155,6 +157,8 @@
+@@ -158,6 +160,8 @@
                  start = rim.applied_band_start(config.band)
                  for rb, factor in turns.items():
                      gain[rim.RB_SIZE * (start + rb):rim.RB_SIZE * (start + rb + 1)] *= factor
@@ -28,7 +28,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
              interference = case.amplitude * gain * sequence / np.sqrt(2) * ramp
  
              # A burst symbol repeats the first beats of the symbol, each time with new data and noise
-@@ -347,6 +351,43 @@
+@@ -427,6 +431,43 @@
      return differ
  
  
@@ -72,7 +72,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  def format_occasion(name, occasion):
      text = f"{name:9s} symbol {occasion['symbol']} antenna {occasion['antenna']}"
      if not occasion["cancelled"]:
-@@ -383,7 +424,18 @@
+@@ -497,7 +538,18 @@
  
  
  def cases():
@@ -91,7 +91,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          Case("converge", base_config(band=40, scramble=421, delay=delay_to_slope(3.0e-6)),
               symbols=6, true_delay=3.1e-6, seed=11),
          Case("band0", base_config(band=0, antennas=1, scramble=77, symlen=6900,
-@@ -406,7 +458,7 @@
+@@ -520,7 +572,7 @@
               second_symbol=3, second_flush=0),
          Case("workload", base_config(enable=0xFF, band=88, antennas=7, scramble=123,
                                       symlen=26600, delay=delay_to_slope(2.0e-6)),
@@ -100,7 +100,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          Case("fullscale", base_config(band=40, scramble=345, loop=0x00000502),
               symbols=4, true_delay=0.0, seed=81, amplitude=41000.0, data_db=-60.0, noise_db=-70.0,
               pattern="fullscale"),
-@@ -442,9 +494,11 @@
+@@ -580,9 +632,11 @@
      return words
  
  
@@ -110,10 +110,10 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      files = [("cfg", config_words(case)), ("in", inputs), ("out", outputs)]
 +    if schedule is not None:
 +        files.append(("enable", schedule))
-     if case.burst_symbols:
+     if framed(case):
          files.append(("user", symbol_flags(case)))
-     for suffix, words in files:
-@@ -474,6 +528,12 @@
+     if case.loops:
+@@ -614,6 +668,12 @@
          if arguments.loop is not None:
              overrides["config"] = replace(case.config, loop=arguments.loop)
          case = replace(case, **overrides)
@@ -127,8 +127,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          inputs, outputs, occasions, _ = run_case(case, verbose=not arguments.quiet, turns=turns)
          if turns:
 diff -ruN a/model/rim_model.py b/model/rim_model.py
---- a/model/rim_model.py	2026-12-25 21:37:38.727949221 +0000
-+++ b/model/rim_model.py	2026-12-25 21:37:38.763166771 +0000
+--- a/model/rim_model.py	2026-12-26 16:49:16.891579182 +0000
++++ b/model/rim_model.py	2026-12-26 16:49:41.351034926 +0000
 @@ -14,6 +14,7 @@
  SEED_OFFSET = 1600
  RESIDUAL_MAX = (1 << 24) - 1
@@ -165,8 +165,8 @@ diff -ruN a/model/rim_model.py b/model/rim_model.py
      def _close_rb(self, rb):
          ci, cq, residual, count = self.current
 diff -ruN a/model/test_model.py b/model/test_model.py
---- a/model/test_model.py	2026-12-25 21:37:38.746325288 +0000
-+++ b/model/test_model.py	2026-12-25 21:37:38.766592604 +0000
+--- a/model/test_model.py	2026-12-26 16:49:16.891659813 +0000
++++ b/model/test_model.py	2026-12-26 16:49:41.351311043 +0000
 @@ -393,7 +393,7 @@
      config = rim.Config(enable=1, band=band_start, antennas=0, smooth=3, loop=0x00000502,
                          delay=slope_index << 14, scramble=77, symmask=0x3FFF)

@@ -71,6 +71,9 @@ class Case:
     pattern: str = "smooth"
     drift: float = 0.0
     first_air: int = 0
+    cuts: tuple = ()
+    early_tlasts: tuple = ()
+    loops: tuple = ()
     burst_symbols: tuple = ()
     burst_beats: int = 24
     threshold_rbs: tuple = ()
@@ -170,8 +173,60 @@ def stimulus(case, turns=None):
             if np.max(np.abs(quantised.real)) > 32767 or np.max(np.abs(quantised.imag)) > 32767:
                 raise ValueError(f"{case.name}: stimulus clips")
             antenna_symbols.append((quantised, interference))
-        symbols.append(antenna_symbols)
+        symbols.append(framing_fault(case, k, rng, antenna_symbols, data_level, noise_level, constellation))
     return symbols
+
+
+def framing_fault(case, k, rng, antenna_symbols, data_level, noise_level, constellation):
+    # The beats of an antenna-symbol cut short come first and carry data and noise of their own, drawn
+    # after those of the whole symbol. An early tlast keeps the symbol's own beats up to it.
+    lengths, antennas = cut_segments(case, k)
+    if early_tlast(case, k):
+        return [(quantised[:length], interference[:length]) for length, (quantised, interference)
+                in zip(lengths, antenna_symbols)]
+    prefix = []
+    for length, antenna in zip(lengths, antennas):
+        interference = antenna_symbols[antenna][1][:length]
+        data = data_level * (rng.choice(constellation, length) + 1j * rng.choice(constellation, length))
+        noise = noise_level / np.sqrt(2) * (rng.normal(size=length) + 1j * rng.normal(size=length))
+        total = interference + data + noise
+        quantised = np.round(total.real) + 1j * np.round(total.imag)
+        if np.max(np.abs(quantised.real)) > 32767 or np.max(np.abs(quantised.imag)) > 32767:
+            raise ValueError(f"{case.name}: stimulus clips")
+        prefix.append((quantised, interference))
+    return prefix + antenna_symbols
+
+
+# FRAMING FAULTS
+# A cut (symbol, antenna, rb, beats) streams the symbol up to the last beat of band RB rb of that
+# antenna and the given number of beats of the next RB, then starts the whole symbol again with an
+# SOS. An early tlast (symbol, antenna, beats) ends that antenna-symbol on its beat and the symbol
+# with it.
+
+def restart_cut(case, k):
+    return next((cut[1:] for cut in case.cuts if cut[0] == k), None)
+
+
+def early_tlast(case, k):
+    return next((early[1:] for early in case.early_tlasts if early[0] == k), None)
+
+
+def cut_segments(case, k):
+    # Lengths and antennas of the beats that come before the whole symbol, or make up all of it
+    cut = restart_cut(case, k)
+    early = early_tlast(case, k)
+    if cut:
+        antenna, rb, beats = cut
+        last = rim.RB_SIZE * (rim.applied_band_start(case.config.band) + rb + 1) + beats
+    elif early:
+        antenna, last = early
+    else:
+        return [], []
+    return [rim.SUBCARRIERS] * antenna + [last], list(range(antenna + 1))
+
+
+def framed(case):
+    return bool(case.burst_symbols or case.cuts or case.early_tlasts)
 
 
 def beat_flags(case, k, beats):
@@ -179,7 +234,18 @@ def beat_flags(case, k, beats):
     symbol = air_symbol(case, k)[1]
     if k in case.burst_symbols:
         return [(0, symbol << 1 | (n % case.burst_beats == 0)) for n in range(beats)]
-    return [(int(n % rim.SUBCARRIERS == rim.SUBCARRIERS - 1), symbol << 1 | (n == 0)) for n in range(beats)]
+    lengths = cut_segments(case, k)[0]
+    flags = []
+    for index, length in enumerate(lengths):
+        # The SOS of the restart ends the antenna-symbol that was cut, so that one has no tlast
+        closes = index < len(lengths) - 1 or early_tlast(case, k) is not None
+        flags += [(int(closes and n == length - 1), symbol << 1 | (n == 0 and not flags))
+                  for n in range(length)]
+    if early_tlast(case, k):
+        return flags
+    whole = beats - len(flags)
+    return flags + [(int(n % rim.SUBCARRIERS == rim.SUBCARRIERS - 1), symbol << 1 | (n == 0))
+                    for n in range(whole)]
 
 
 def run_beats(partition, context, words, flags):
@@ -221,6 +287,8 @@ def run_case(case, verbose=True, turns=None):
     for k, antenna_symbols in enumerate(stimulus_symbols):
         if case.second is not None and k == case.second_symbol:
             top.load(second_config(case), flush=bool(case.second_flush))
+        if case.loops and k > 0 and case.loops[k] != case.loops[k - 1]:
+            top.load(replace(top.applied, loop=case.loops[k]))
         context = top.context(lowest_enabled(top.applied.enable), *air_symbol(case, k))
         words = []
         for quantised, _ in antenna_symbols:
@@ -238,11 +306,23 @@ def run_case(case, verbose=True, turns=None):
                       f" {case.burst_beats} beats, counts of RBs 0 to 2 now {counts[0]}, {counts[1]}, {counts[2]}")
             continue
 
+        # Depth and loop figures of the whole antenna-symbols only
+        lengths = cut_segments(case, k)[0]
+        whole = antenna_symbols[len(lengths):]
+        first = sum(lengths)
+        if early_tlast(case, k):
+            whole = antenna_symbols[:len(lengths) - 1]
+            first = 0
+        if restart_cut(case, k):
+            check_cut(case, k, records, context)
+        if verbose and lengths:
+            print(format_cut(case, k, records))
+
         samples = from_words(result)
         band = slice(rim.RB_SIZE * context.band_start,
                      rim.RB_SIZE * (context.band_start + rim.NUM_RB))
-        for antenna, (quantised, interference) in enumerate(antenna_symbols):
-            offset = antenna * rim.SUBCARRIERS
+        for antenna, (quantised, interference) in enumerate(whole):
+            offset = first + antenna * rim.SUBCARRIERS
             out = samples[offset:offset + rim.SUBCARRIERS]
             residual = out[band] - quantised[band] + interference[band]
             depth = 10 * math.log10(np.sum(np.abs(residual) ** 2)
@@ -356,6 +436,40 @@ def format_occasion(name, occasion):
             f" qualified {occasion['qualified']:2d}/{rim.NUM_RB} error sum {occasion['error_sum']:5d}")
 
 
+def check_cut(case, k, records, context):
+    # The cut RB's pair must count, and in tracking its 2 e + 1 added to the restarted antenna 0's error
+    # sum must move that antenna's saved slope, so that a result handed to the restart changes the outputs.
+    antenna, rb, _ = restart_cut(case, k)
+    cut = next(index for index, record in enumerate(records) if not record.completed)
+    error = records[cut].errors[rb]
+    if error is None or error == 0:
+        raise ValueError(f"{case.name}: band RB {rb} cut in symbol {k} has a pair error of {error}")
+    if records[cut].acquisition:
+        return
+    restart = next(record for record in records[cut + 1:] if record.antenna == 0)
+    moved = rim.tracked_slope(restart.start_slope,
+                              rim.signed(restart.error_sum + 2 * error + 1, rim.ERROR_SUM_BITS),
+                              context.gain_trk)
+    if moved == restart.saved_slope:
+        raise ValueError(f"{case.name}: the pair of band RB {rb} cut in symbol {k} would not move the"
+                         f" saved slope of the restart's antenna 0")
+
+
+def format_cut(case, k, records):
+    cut = restart_cut(case, k)
+    early = early_tlast(case, k)
+    record = next(r for r in records if not r.completed)
+    mode = "acq" if record.acquisition else "trk"
+    if early:
+        return (f"{case.name:9s} symbol {k} antenna {early[0]} {mode} ends in a tlast on beat {early[1]},"
+                f" the rest of the symbol is left out")
+    antenna, rb, beats = cut
+    error = record.errors[rb] if rb < len(record.errors) else None
+    return (f"{case.name:9s} symbol {k} antenna {antenna} {mode} cut after band RB {rb} and {beats}"
+            f" beats by the SOS of a whole symbol: pair error {error}, error sum dropped"
+            f" {record.error_sum}")
+
+
 def format_pull_in(name, record, true_slope):
     points = [0, 2, 4, 8, 16, 32, 64, rim.NUM_RB - 1]
     errors = " ".join(f"{slope_to_ns((record.rb_slopes[rb] - true_slope) & rim.PHASE_MASK):.0f}"
@@ -425,18 +539,42 @@ def cases():
              symbols=4, true_delay=0.95e-6, seed=121, burst_symbols=(1, 2)),
         Case("slot19", base_config(band=60, scramble=999, symlen=3640, delay=delay_to_slope(1.8e-6)),
              symbols=4, true_delay=1.85e-6, seed=131, first_air=19 * 14 + 11),
+        Case("cuttrack", base_config(band=0, antennas=1, smooth=2, scramble=2718, symlen=10700,
+                                     delay=delay_to_slope(1.0e-6)),
+             symbols=8, true_delay=1.05e-6, seed=141, cuts=((3, 1, 9, 0), (4, 1, 45, 3), (5, 1, 58, 7))),
+        Case("cutacq", base_config(band=0, antennas=1, smooth=2, scramble=3141, symlen=7400,
+                                   delay=delay_to_slope(1.2e-6)),
+             symbols=8, true_delay=1.25e-6, seed=151, cuts=((0, 0, 5, 0), (4, 0, 40, 3)),
+             second=base_config(band=0, antennas=1, smooth=2, scramble=3141), second_symbol=4,
+             second_flush=1),
+        Case("cutwrite", base_config(band=0, antennas=1, smooth=2, scramble=1414, symlen=11000,
+                                     delay=delay_to_slope(0.7e-6)),
+             symbols=8, true_delay=0.75e-6, seed=161, cuts=((1, 1, 20, 0), (5, 1, 50, 3)),
+             early_tlasts=((0, 1, 500), (4, 1, 900)),
+             second=base_config(band=0, antennas=1, smooth=2, scramble=1414), second_symbol=4,
+             second_flush=1),
+        Case("trackgap177", base_config(band=177, antennas=1, smooth=2, scramble=1732, symlen=6560,
+                                        delay=delay_to_slope(0.8e-6)),
+             symbols=8, true_delay=0.85e-6, seed=171, loops=(0x00010502, 0x00000502) * 4),
     ]
 
 
-def symbol_flags(case):
-    # One word a beat for cases with restarts: tuser in bits 4:0, tlast in bit 5 and the first beat
-    # of each case symbol in bit 6
+def symbol_beats(case, k):
     antennas = case.config.antennas + 1
+    if k in case.burst_symbols:
+        return antennas * (rim.SUBCARRIERS // case.burst_beats) * case.burst_beats
+    lengths = cut_segments(case, k)[0]
+    if early_tlast(case, k):
+        return sum(lengths)
+    return sum(lengths) + antennas * rim.SUBCARRIERS
+
+
+def symbol_flags(case):
+    # One word a beat for framed cases: tuser in bits 4:0, tlast in bit 5 and the first beat of each
+    # case symbol in bit 6
     words = []
     for k in range(case.symbols):
-        beats = antennas * rim.SUBCARRIERS
-        if k in case.burst_symbols:
-            beats = antennas * (rim.SUBCARRIERS // case.burst_beats) * case.burst_beats
+        beats = symbol_beats(case, k)
         words += [(n == 0) << 6 | last << 5 | user
                   for n, (last, user) in enumerate(beat_flags(case, k, beats))]
     return words
@@ -445,8 +583,10 @@ def symbol_flags(case):
 def write_case(case, inputs, outputs, directory):
     directory.mkdir(parents=True, exist_ok=True)
     files = [("cfg", config_words(case)), ("in", inputs), ("out", outputs)]
-    if case.burst_symbols:
+    if framed(case):
         files.append(("user", symbol_flags(case)))
+    if case.loops:
+        files.append(("loop", case.loops))
     for suffix, words in files:
         path = directory / f"{case.name}.{suffix}.hex"
         path.write_text("".join(f"{int(word) & 0xFFFFFFFF:08x}\n" for word in words))

@@ -63,9 +63,9 @@
       "+test=long",
       "+test=converge",
       "+test=band_edges",
-      "+test=pullin",
       "+test=reconfig",
       "+test=framing",
+      "+test=restart_after_rb",
       "+test=flush_race",
       "+test=core_reset",
       "+test=fabric_reset",

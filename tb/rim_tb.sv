@@ -181,6 +181,7 @@ module rim_tb;
     int    flush2;
     int    first_air;   // air symbol of case symbol 0, counted from the frame strobe
     bit    framed;      // tuser and tlast of every beat come from NAME.user.hex
+    bit    looped;      // NAME.loop.hex gives the LOOP word of every symbol
     int    beats_per_symbol;
     int    total;
   } case_t;
@@ -192,6 +193,7 @@ module rim_tb;
   logic [8:0]  user_mem [0:MAX_BEATS-1];   // tuser, tlast in bit 5, first beat of a case symbol in bit 6
   int          sym_start [0:MAX_SYMBOLS];
   string       loaded_case = "";
+  logic [32:0] loop_mem [0:MAX_SYMBOLS];    // LOOP a symbol
 
   // STREAM BEATS
   typedef struct {
@@ -233,6 +235,16 @@ module rim_tb;
   longint      passthrough_after = NEVER;
   bit          sb_on = 1'b0;
   int          rb_gap [STREAMS];   // idle cycles before every fifth band RB, 0 for none
+  int          sos_gap [STREAMS];  // idle cycles before every SOS inside a case symbol
+
+  // Restarts inside a case symbol: cycles from the last beat of the RB before the SOS to the SOS
+  int          sc_now [STREAMS];
+  bit          sc_closed [STREAMS];
+  longint      rb_end_at [STREAMS];
+  int          rb_end_rb [STREAMS];
+  int          restart_d [STREAMS][$];
+  int          restart_rb [STREAMS][$];
+  int          sym_errors [STREAMS][MAX_SYMBOLS];   // data mismatches by case symbol
 
   for (genvar p = 0; p < STREAMS; p++) begin : g_wire
     assign fft_tdata[32*p +: 32] = s_cur[p].data;
@@ -270,6 +282,9 @@ module rim_tb;
     for (int p = 0; p < STREAMS; p++) begin
       s_valid[p] = 1'b0;
       rb_gap[p] = 0;
+      sos_gap[p] = 0;
+      sc_now[p] = 0;
+      sc_closed[p] = 1'b1;
       s_cur[p] = '{data: '0, want: '0, last: 1'b0, user: '0, check: 1'b0, opens: 1'b0, closes: 1'b0,
                    gap: 0, not_before: 0, index: -1, symbol: -1};
     end
@@ -303,9 +318,11 @@ module rim_tb;
     if (rst_low_last >= t - 4) compare = 1'b0;
     if (compare) begin
       n_compared[p]++;
-      if (data !== want)
+      if (data !== want) begin
         fail($sformatf("run %s stream %0d beat %0d (symbol %0d, subcarrier %0d): expected %08h got %08h (input %08h)",
                        run_name, p, b.index, b.symbol, (b.index >= 0) ? b.index % SC_PER_ANT : -1, want, data, b.data));
+        if (b.symbol >= 0 && b.symbol < MAX_SYMBOLS) sym_errors[p][b.symbol]++;
+      end
     end
     if (p == 0 && b.index >= 0 && b.index < MAX_BEATS) got_mem[b.index] = data;
     if (b.closes && b.symbol >= 0 && b.symbol < MAX_SYMBOLS) sym_out_last[p][b.symbol] = cycle;
@@ -352,8 +369,10 @@ module rim_tb;
 
       // TREADY
       if (sb_on) begin
-        if (fft_tready[p] && rst_low_run >= 4)
-          fail($sformatf("run %s stream %0d: tready high during core reset", run_name, p));
+        // Edges are counted from the fall of rst_n. The synchronizer's two edges may still take a beat, and
+        // from the third edge on the partition is in reset.
+        if (fft_tready[p] && rst_low_run >= 2)
+          fail($sformatf("run %s stream %0d: tready high on edge %0d after rst_n fell", run_name, p, rst_low_run + 1));
         if (ready_q && !fft_tready[p]) begin
           low_from = cycle;
           low_reset = (!rst_n && !test_mode) || (rst_low_last >= cycle - 8);
@@ -396,6 +415,16 @@ module rim_tb;
         n_in[p]++;
         if (first_in[p] < 0) first_in[p] = cycle;
         if (ready_rise[p] >= 0 && first_after_rise[p] < ready_rise[p]) first_after_rise[p] = cycle;
+        if (s_cur[p].user[0] && !s_cur[p].opens && s_cur[p].index >= 0 && !sc_closed[p]) begin
+          restart_d[p].push_back(int'(cycle - rb_end_at[p]));
+          restart_rb[p].push_back(rb_end_rb[p]);
+        end
+        sc_now[p] = (s_cur[p].user[0] || sc_closed[p]) ? 0 : sc_now[p] + 1;
+        sc_closed[p] = s_cur[p].last;
+        if (sc_now[p] % 12 == 11) begin
+          rb_end_at[p] = cycle;
+          rb_end_rb[p] = sc_now[p] / 12;
+        end
         if (s_cur[p].opens) begin
           mid_symbol[p] = 1'b1;
           if (s_cur[p].symbol >= 0 && s_cur[p].symbol < MAX_SYMBOLS) sym_in_first[p][s_cur[p].symbol] = cycle;
@@ -716,15 +745,15 @@ module rim_tb;
   endtask
 
   // CORE RESET
-  task automatic core_reset_assert();
+  task automatic core_reset_assert(real phase = 0.3);
     @(posedge clk);
-    #(0.3 * period_ns);
+    #(phase * period_ns);
     rst_n = 1'b0;
   endtask
 
-  task automatic core_reset_release();
+  task automatic core_reset_release(real phase = 0.3);
     @(posedge clk);
-    #(0.3 * period_ns);
+    #(phase * period_ns);
     rst_n = 1'b1;
   endtask
 
@@ -770,24 +799,36 @@ module rim_tb;
     c.flush2    = int'(cfg_mem[16][31:0]);
     c.first_air = cfg_mem[17][32] ? 0 : int'(cfg_mem[17][31:0]);
     c.framed    = file_exists({base, ".user.hex"});
+    c.looped    = file_exists({base, ".loop.hex"});
     c.beats_per_symbol = (c.antennas + 1) * SC_PER_ANT;
     c.total = c.symbols * c.beats_per_symbol;
-    if (c.antennas > 7 || c.symbols < 1 || c.symbols > MAX_SYMBOLS || c.total > MAX_BEATS - 1 ||
+    if (c.antennas > 7 || c.symbols < 1 || c.symbols > MAX_SYMBOLS || 2 * c.total > MAX_BEATS - 1 ||
         c.symlen < c.beats_per_symbol + 8 || c.k2 >= c.symbols || c.first_air >= FRAME_SLOTS * SLOT_SYMBOLS) begin
       fail($sformatf("run %s case %s: configuration out of the bench's range", run_name, name));
       return;
     end
 
-    // Case symbols with restarts hold at most a whole symbol's beats, so their beats are counted from the
-    // marks of NAME.user.hex within that bound.
+    if (c.looped) begin
+      foreach (loop_mem[i]) loop_mem[i] = 33'h1_0000_0000;
+      $readmemh({base, ".loop.hex"}, loop_mem);
+      if (loop_mem[c.symbols - 1][32] || !loop_mem[c.symbols][32] || loop_mem[0][31:0] != c.loop_word) begin
+        fail($sformatf("run %s case %s: NAME.loop.hex does not give LOOP 0x%08h and %0d words in all",
+                       run_name, name, c.loop_word, c.symbols));
+        return;
+      end
+    end
+
+    // A case symbol with restarts holds at most two symbols' beats (a symbol cut short, then the whole
+    // symbol), so its beats are counted from the marks of NAME.user.hex within that bound.
     if (loaded_case != name) begin
       for (int k = 0; k <= c.symbols; k++) sym_start[k] = k * c.beats_per_symbol;
       if (c.framed) begin
         int starts = 0;
         int beats = 0;
-        for (int i = 0; i <= c.total; i++) user_mem[i] = 9'h100;
+        int bound = 2 * c.total;
+        for (int i = 0; i <= bound; i++) user_mem[i] = 9'h100;
         $readmemh({base, ".user.hex"}, user_mem);
-        while (beats < c.total && !user_mem[beats][8]) begin
+        while (beats < bound && !user_mem[beats][8]) begin
           if (user_mem[beats][6]) begin
             if (starts < c.symbols) sym_start[starts] = beats;
             starts++;
@@ -795,9 +836,9 @@ module rim_tb;
           beats++;
         end
         sym_start[c.symbols] = beats;
-        if (starts != c.symbols || !user_mem[0][6] || !user_mem[c.total][8]) begin
+        if (starts != c.symbols || !user_mem[0][6] || !user_mem[bound][8]) begin
           fail($sformatf("run %s case %s: NAME.user.hex does not mark %0d symbols within %0d beats",
-                         run_name, name, c.symbols, c.total));
+                         run_name, name, c.symbols, bound));
           return;
         end
       end
@@ -922,6 +963,7 @@ module rim_tb;
             budget[p] -= b.gap;
           end
           if (rb_gap[p] > 0 && i % 12 == 0 && rb > 0 && rb < NUM_RB && rb % 5 == 0) b.gap = rb_gap[p];
+          if (sos_gap[p] > 0 && i != 0 && b.user[0]) b.gap = sos_gap[p];
           beat_q[p].push_back(b);
         end
       end
@@ -949,6 +991,24 @@ module rim_tb;
                      run_name, c.name, boundary - cycle));
     note($sformatf("case %s: second configuration written from offset %0d of air symbol %0d, APPLY done %0d cycles before its end",
                    c.name, offset, c.k2 - 1, boundary - cycle));
+  endtask
+
+  // LOOP of symbol k is written and applied in air symbol k - 1, once the load at its start is done
+  task automatic case_loops(case_t c, longint t0);
+    int applied = 0;
+    for (int k = 1; k < c.symbols; k++) begin
+      longint boundary = t0 + longint'(k) * c.symlen;
+      if (loop_mem[k][31:0] == loop_mem[k - 1][31:0]) continue;
+      wait_cycle(boundary - c.symlen + 100);
+      wait_status(ST_BUSY, 1'b0, 40, $sformatf("case %s load before the LOOP of symbol %0d", c.name, k));
+      reg_write(REG_LOOP, loop_mem[k][31:0]);
+      reg_write(REG_CTRL, CTRL_APPLY);
+      if (cycle > boundary - 64)
+        fail($sformatf("run %s case %s: LOOP of symbol %0d applied %0d cycles before its boundary",
+                       run_name, c.name, k, boundary - cycle));
+      applied++;
+    end
+    note($sformatf("case %s: %0d LOOP loads, one for each change of the schedule", c.name, applied));
   endtask
 
   task automatic wait_drain(longint limit);
@@ -1039,6 +1099,7 @@ module rim_tb;
       int off = (offset >= 0) ? offset : c.symlen / 2;
       fork case_second(c, t0, off); join_none
     end
+    if (c.looped) fork case_loops(c, t0); join_none
     wait_drain(longint'(c.symbols + 2) * c.symlen);
     note($sformatf("case %s: frame strobe at cycle %0d, %0d flushes on stream 0 so far, the last %0d cycles after the strobe",
                    c.name, t0, flush_seen[0], flush_start[0] - t0));
@@ -1081,10 +1142,11 @@ module rim_tb;
   endtask
 
   task automatic run_converge();
-    watchdog_ns = 200000.0;
+    watchdog_ns = 250000.0;
     run_case("converge", 0, -1, 1'b1, 8'hFF);
     run_case("adjacent", 0, -1, 1'b1, 8'hFE);
     run_case("fullscale", 0, -1, 1'b1, 8'hFF);
+    run_case("pullin", 0, -1, 1'b1, 8'hFF);
     run_case("threshold", 0, -1, 1'b0, 8'hFF);
   endtask
 
@@ -1541,17 +1603,31 @@ module rim_tb;
   // beat of symbol 4 is at S0, and it must still take the gains of symbol 3. Spacings of 9 cycles (the
   // shortest that the stream rules allow) and 11 cycles put the start beat either side of that cycle.
   task automatic run_gain_boundary();
+    watchdog_ns = $realtime + 120000.0;
+    run_spaced("gains177", '{10, 9, 11});
+    run_track_en_gap();
+  endtask
+
+  // TRACK_EN changes at every boundary, so the last RB of each symbol must take its update with its own
+  // symbol's TRACK_EN whatever the spacing. At 9 cycles the next start beat is at S0 one cycle before the
+  // tracker reads the track enable of the last RB.
+  task automatic run_track_en_gap();
+    watchdog_ns = $realtime + 300000.0;
+    run_spaced("trackgap177", '{9, 10, 11, 16});
+  endtask
+
+  // Each symbol starts exactly the given number of cycles after the last beat of the one before.
+  task automatic run_spaced(string name, int spacings [$]);
     case_t c;
     bit    ok;
-    int    spacings [3] = '{10, 9, 11};
-    watchdog_ns = $realtime + 120000.0;
-    load_case("gains177", c, ok);
+    load_case(name, c, ok);
     if (!ok) return;
     foreach (spacings[n]) begin
       longint compared = 0;
       longint boundary_gap;
+      int     errors_before = errors;
       for (int p = 0; p < STREAMS; p++) compared -= n_compared[p];
-      run_case("gains177", 0, -1, 1'b0, 8'hFF, spacings[n]);
+      run_case(name, 0, -1, 1'b0, 8'hFF, spacings[n]);
       for (int p = 0; p < STREAMS; p++) begin
         compared += n_compared[p];
         for (int k = 1; k < c.symbols; k++) begin
@@ -1561,13 +1637,60 @@ module rim_tb;
                            run_name, p, k, spacing, k - 1, spacings[n]));
         end
       end
-      boundary_gap = sym_in_first[0][c.k2] - sym_in_last[0][c.k2 - 1];
+      boundary_gap = (c.k2 > 0) ? sym_in_first[0][c.k2] - sym_in_last[0][c.k2 - 1] : 0;
       if (compared != longint'(STREAMS) * c.total)
         fail($sformatf("run %s spacing %0d: %0d output beats compared, expected %0d",
                        run_name, spacings[n], compared, longint'(STREAMS) * c.total));
-      note($sformatf("case gains177 at spacing %0d: symbol %0d started %0d cycles after the last beat of symbol %0d on stream 0, %0d beats compared",
-                     spacings[n], c.k2, boundary_gap, c.k2 - 1, compared));
+      if (c.k2 > 0)
+        note($sformatf("case %s at spacing %0d: symbol %0d started %0d cycles after the last beat of symbol %0d on stream 0, %0d beats compared",
+                       name, spacings[n], c.k2, boundary_gap, c.k2 - 1, compared));
+      else
+        note($sformatf("case %s at spacing %0d: %0d beats compared, %0d mismatches", name, spacings[n], compared,
+                       errors - errors_before));
     end
+  endtask
+
+  // RESTART RIGHT AFTER A BAND RB
+  // Each case cuts an antenna-symbol after the last beat of a band RB, or a few beats into the next RB,
+  // with the SOS of a whole new symbol, at band start 0. Stream p waits p cycles before every such SOS, so
+  // the eight streams put the SOS 1 to 8 cycles after the RB's last beat for a cut with no beats of the
+  // next RB. The restart opens the next window on its own beat while that RB's update and write-back are
+  // still in flight.
+  task automatic run_restart_after_rb();
+    string names [3] = '{"cuttrack", "cutacq", "cutwrite"};
+    watchdog_ns = 350000.0;
+    foreach (names[n]) begin
+      bit seen [1:8];
+      string line;
+      foreach (seen[d]) seen[d] = 1'b0;
+      for (int p = 0; p < STREAMS; p++) begin
+        sos_gap[p] = p;
+        restart_d[p].delete();
+        restart_rb[p].delete();
+        foreach (sym_errors[p][k]) sym_errors[p][k] = 0;
+      end
+      run_case(names[n], 0, -1, 1'b0, 8'hFF);
+      for (int p = 0; p < STREAMS; p++) begin
+        line = "";
+        foreach (restart_d[p][i]) begin
+          line = {line, $sformatf(" RB %0d at %0d", restart_rb[p][i], restart_d[p][i])};
+          if (restart_d[p][i] >= 1 && restart_d[p][i] <= 8) seen[restart_d[p][i]] = 1'b1;
+          if (i >= restart_d[0].size() || restart_d[p][i] != restart_d[0][i] + p)
+            fail($sformatf("run %s case %s stream %0d: restart %0d came %0d cycles after band RB %0d, %0d more than on stream 0",
+                           run_name, names[n], p, i, restart_d[p][i], restart_rb[p][i], p));
+        end
+        if (restart_d[p].size() == 0)
+          fail($sformatf("run %s case %s stream %0d: no restart inside a symbol", run_name, names[n], p));
+        line = {line, " cycles, mismatches by symbol"};
+        foreach (sym_errors[p][k]) if (k < 8) line = {line, $sformatf(" %0d", sym_errors[p][k])};
+        note($sformatf("case %s stream %0d: restarts after%s", names[n], p, line));
+      end
+      foreach (seen[d])
+        if (!seen[d]) fail($sformatf("run %s case %s: no restart %0d cycles after a band RB", run_name, names[n], d));
+      expect_events(8'h00, 8'hFF, $sformatf("events after case %s", names[n]));
+      clear_events(32'h00FF_0000, $sformatf("events of case %s", names[n]));
+    end
+    for (int p = 0; p < STREAMS; p++) sos_gap[p] = 0;
   endtask
 
   task automatic run_core_reset();
@@ -1710,6 +1833,41 @@ module rim_tb;
     expect_events(8'h35, 8'h37, "events of the first beats after a core reset");
     clear_events(32'h00FF_FF08, "events of the first beats after a core reset");
     passthrough_after = NEVER;
+
+    // RESET EDGES IN TRAFFIC
+    // rst_n falls at several points between two clk edges and stays low 8 to 20 cycles, in the middle of
+    // a cancelled symbol on every stream. The TREADY check above holds fft_tready low from the third edge
+    // after the fall, and the beats taken on the first two edges may be lost but never appear late.
+    begin
+      real fall [5] = '{0.1, 0.3, 0.5, 0.7, 0.9};
+      real rise [5] = '{0.6, 0.2, 0.8, 0.4, 0.5};
+      int  low  [5] = '{8, 20, 11, 16, 9};
+      foreach (fall[n]) begin
+        longint fell;
+        sections++;
+        case_write(c, CTRL_APPLY);
+        case_start(c, t0);
+        case_push(c, t0, 0, 0, 0);
+        wait_cycle(t0 + c.symlen + 16 + 600 + 97 * n);
+        core_reset_assert(fall[n]);
+        fell = cycle;
+        passthrough_after = cycle - 4;
+        wait_cycles(low[n] - 1);
+        core_reset_release(rise[n]);
+        wait_cycles(CLEAR_CYCLES + 20);
+        for (int p = 0; p < STREAMS; p++) begin
+          if (first_after_rise[p] != ready_rise[p])
+            fail($sformatf("run %s stream %0d: first beat after the core reset at cycle %0d, tready rose at %0d",
+                           run_name, p, first_after_rise[p], ready_rise[p]));
+        end
+        note($sformatf("core reset %0d: rst_n fell %0.1f cycle after edge %0d and rose after %0d edges, tready back %0d cycles later",
+                       n, fall[n], fell, low[n], clear_after_reset[0]));
+        wait_drain(2 * longint'(c.symlen));
+        passthrough_after = NEVER;
+        expect_events(8'h00, 8'hFF, $sformatf("events after core reset %0d in traffic", n));
+        clear_events(32'h00FF_FF08, $sformatf("events after core reset %0d in traffic", n));
+      end
+    end
   endtask
 
   task automatic run_fabric_reset();
@@ -2035,6 +2193,8 @@ module rim_tb;
       "converge":     run_converge();
       "band_edges":   run_band_edges();
       "pullin":       run_pullin();
+      "restart_after_rb": run_restart_after_rb();
+      "track_en_gap": run_track_en_gap();
       "reconfig":     run_reconfig();
       "framing":      run_framing();
       "flush_race":   run_flush_race();

@@ -21,9 +21,9 @@ module rim_correlator
   input  logic [6:0]               brb_s6,
   input  logic [2:0]               ant_s6,
 
-  // MODE
-  input  logic                     acq,
-  input  logic [3:0]               sym_mu,
+  // SETTINGS OF THE RB AT ITS LAST BEAT
+  input  logic                     rb_acq,
+  input  logic [3:0]               rb_mu,
 
   // RB RESULTS
   output logic signed [SUM_W-1:0]  sum_i,
@@ -138,7 +138,7 @@ module rim_correlator
     if (rst) begin
       wtok <= '0;
     end else begin
-      wtok <= {wtok[9:6], band_s5 & last_s5 & ~acq};
+      wtok <= {wtok[9:6], band_s5 & last_s5 & ~rb_acq};
     end
   end
 
@@ -155,7 +155,7 @@ module rim_correlator
 
     d8_i     <= 17'(g_i) - 17'($signed(word7[15:0]));
     d8_q     <= 17'(g_q) - 17'($signed(word7[31:16]));
-    step8    <= (word7[63:56] < 8'(sym_mu)) ? word7[59:56] : sym_mu;
+    step8    <= (word7[63:56] < 8'(rb_mu)) ? word7[59:56] : rb_mu;
     word8    <= word7;
     brb_w[8] <= brb_w[7];
     ant_w[8] <= ant_w[7];

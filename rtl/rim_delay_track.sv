@@ -10,6 +10,7 @@ module rim_delay_track
   // BEAT AT S0
   input  logic                       s0_band,
   input  logic                       s0_rb_first,
+  input  logic                       s0_rb_last,
   input  logic                       s0_cnt_first,  // counters at the first beat of an RB
   input  logic [6:0]                 s0_cnt_brb,
   input  logic                       s0_band_first,
@@ -19,9 +20,9 @@ module rim_delay_track
   input  logic                       s0_end_ok,
 
   // SYMBOL CONTEXT AND FLUSH
-  input  logic [3:0]                 sym_gain_acq,
   input  logic [3:0]                 sym_gain_trk,
-  input  logic                       sym_track_en,
+  input  logic [3:0]                 rb_gain_acq,
+  input  logic                       rb_track_en,
   input  logic                       flush_load,
   input  logic [SLOPE_W-1:0]         flush_delay,
 
@@ -37,11 +38,12 @@ module rim_delay_track
   // OUTPUTS
   output logic signed [TRIG_W-1:0]   cos_s2,
   output logic signed [TRIG_W-1:0]   sin_s2,
-  output logic                       acq           // antenna-symbol in acquisition
+  output logic                       rb_acq        // mode of the RB whose last beat passed S0
 );
 
-  localparam int NORM_W = 21;
-  localparam int PROD_W = 2 * MANT_W + 1;
+  localparam int NORM_W  = 21;
+  localparam int PROD_W  = 2 * MANT_W + 1;
+  localparam int EPOCH_W = 4;
 
   logic gclk;
   logic save_busy;       // save waiting for the last error of the band
@@ -124,7 +126,7 @@ module rim_delay_track
   logic [NUM_ANT-1:0]       mode_acq;
   logic [3:0]               save_wait;
   logic [2:0]               save_ant;
-  logic                     save_epoch;
+  logic [EPOCH_W-1:0]       save_epoch;
   logic                     save_acq;
   logic [SLOPE_W-1:0]       save_slope;
   logic signed [ESUM_W-1:0] save_esum;
@@ -168,7 +170,9 @@ module rim_delay_track
   logic [SLOPE_W-1:0] pend1_slope;
   logic [SLOPE_W-1:0] slope_cur;       // slope in effect
   logic [SLOPE_W-1:0] slope_last;      // newest slope, that of RB b+1 when RB b updates
-  logic               epoch;
+  logic               acq;             // open window in acquisition
+  logic [EPOCH_W-1:0] epoch;           // windows opened
+  logic [EPOCH_W-1:0] rb_epoch;        // window of the RB whose last beat passed S0
   logic               take;
   logic               take_next;
   logic [SLOPE_W-1:0] slope_beat;
@@ -196,21 +200,21 @@ module rim_delay_track
       pend0_valid <= 1'b0;
       pend1_valid <= 1'b0;
       acq         <= 1'b1;
-      epoch       <= 1'b0;
+      epoch       <= '0;
       slope_cur   <= '0;
       slope_last  <= '0;
     end else if (s0_win_start) begin
       pend0_valid <= 1'b0;
       pend1_valid <= 1'b0;
       acq         <= load_acq;
-      epoch       <= ~epoch;
+      epoch       <= epoch + 1'b1;
       slope_cur   <= load_slope;
       slope_last  <= load_slope;
     end else begin
       if (take) begin
         slope_cur <= pend0_slope;
       end
-      if (update_live & acq) begin
+      if (update_live & rb_acq) begin
         slope_last <= push_slope;
       end
       if (take & push) begin
@@ -234,6 +238,21 @@ module rim_delay_track
         pend0_rb    <= push_rb;
         pend0_slope <= push_slope;
       end
+    end
+  end
+
+  // RB MODE AND WINDOW
+  // A band RB's result reaches the loop up to 11 cycles after its last beat,
+  // when an SOS can have opened the next window. Each RB keeps the mode and
+  // window of its own beats. At most 11 windows open in that time, so the
+  // epoch count never wraps onto an RB still in the loop.
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      rb_acq   <= 1'b1;
+      rb_epoch <= '0;
+    end else if (s0_band & s0_rb_last) begin
+      rb_acq   <= acq;
+      rb_epoch <= epoch;
     end
   end
 
@@ -335,7 +354,6 @@ module rim_delay_track
   // norm(S), magnitudes, stored channel
   logic [10:6]                tok;
   logic [6:0]                 rb_t [6:10];
-  logic [10:6]                ep_t;
   logic signed [MANT_W-1:0]   sn_i, sn_q;
   logic signed [MANT_W-1:0]   cn_i, cn_q;
   logic [NORM_W-1:0]          abs_si, abs_sq;
@@ -349,10 +367,8 @@ module rim_delay_track
 
   always_ff @(posedge gclk) begin
     rb_t[6] <= sum_brb;
-    ep_t[6] <= epoch;
     for (int k = 7; k < 11; k++) begin
       rb_t[k] <= rb_t[k-1];
-      ep_t[k] <= ep_t[k-1];
     end
   end
 
@@ -369,7 +385,7 @@ module rim_delay_track
   logic [NORM_W-1:0]        mag_s7;
 
   always_ff @(posedge gclk) begin
-    if (acq) begin
+    if (rb_acq) begin
       e_i <= PROD_W'(sn_i);
       e_q <= PROD_W'(sn_q);
     end else begin
@@ -398,7 +414,7 @@ module rim_delay_track
   always_ff @(posedge gclk) begin
     p_i   <= PROD_W'(f_i * fp_i) + PROD_W'(f_q * fp_q);
     p_q   <= PROD_W'(f_q * fp_i) - PROD_W'(f_i * fp_q);
-    if (acq) begin
+    if (rb_acq) begin
       qual9 <= {mag_s8, 1'b0} > {1'b0, mag_sum};
     end else begin
       qual9 <= power_count_ok & (power_sum > {1'b0, power_res, 7'd0});
@@ -436,18 +452,19 @@ module rim_delay_track
   logic signed [ESUM_W-1:0]  esum;
   logic signed [ESUM_W-1:0]  err_term;       // 2e + 1 cancels the bias of the rounded-down shifts
 
-  assign step     = (SLOPE_W'(err10) <<< 10) >>> sym_gain_acq;
+  assign step     = (SLOPE_W'(err10) <<< 10) >>> rb_gain_acq;
   assign err_term = (ESUM_W'(err10) <<< 1) + ESUM_W'(1);
   assign target   = 8'(rb_t[10]) + 8'd2;
-  assign update   = tok[10] & sym_track_en & (rb_t[10] != '0) & qual10 & qual_prev;
+  assign update   = tok[10] & rb_track_en & (rb_t[10] != '0) & qual10 & qual_prev;
 
-  // An RB that ended just before a new window opened belongs to the old
-  // antenna-symbol, so its error goes to the sum being saved instead.
-  assign update_live   = update & (ep_t[10] == epoch);
-  assign update_saving = update & save_busy & (ep_t[10] == save_epoch) & ~save_acq;
+  // An RB whose window has closed updates nothing live. Its error goes to the
+  // sum being saved if its antenna-symbol ended by its tlast, and is dropped
+  // with an antenna-symbol that a framing event ended.
+  assign update_live   = update & (rb_epoch == epoch);
+  assign update_saving = update & save_busy & (rb_epoch == save_epoch) & ~save_acq;
   assign push_slope    = slope_last - step;
   assign push_rb       = target[6:0];
-  assign push          = update_live & acq & (target < 8'(NUM_RB));
+  assign push          = update_live & rb_acq & (target < 8'(NUM_RB));
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -460,7 +477,7 @@ module rim_delay_track
   always_ff @(posedge gclk) begin
     if (s0_win_start) begin
       esum <= '0;
-    end else if (update_live & ~acq) begin
+    end else if (update_live & ~rb_acq) begin
       esum <= esum + err_term;
     end
   end
@@ -517,7 +534,7 @@ module rim_delay_track
       save_acq   <= acq;
       save_gain  <= sym_gain_trk;
       save_slope <= acq ? mean_slope : slope_cur;
-      save_esum  <= acq ? '0 : ((update_live & ~acq) ? esum + err_term : esum);
+      save_esum  <= acq ? '0 : ((update_live & ~rb_acq) ? esum + err_term : esum);
     end else if (save_busy) begin
       save_wait <= save_wait - 4'd1;
       save_busy <= save_wait != 4'd1;

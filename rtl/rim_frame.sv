@@ -31,16 +31,17 @@ module rim_frame
   input  logic [LFSR_W-1:0]    ctx_x2,
 
   // LATCHED CONTEXT
-  output logic [3:0]           sym_mu,
-  output logic [3:0]           sym_gain_acq,
   output logic [3:0]           sym_gain_trk,
-  output logic                 sym_track_en,
+  output logic [3:0]           rb_mu,           // settings of the RB whose last beat passed S0
+  output logic [3:0]           rb_gain_acq,
+  output logic                 rb_track_en,
   output logic [LFSR_W-1:0]    sym_x1,
   output logic [LFSR_W-1:0]    sym_x2,
 
   // BEAT AT S0
   output logic                 s0_band,         // band beat of a cancelled antenna-symbol
   output logic                 s0_rb_first,
+  output logic                 s0_rb_last,
   output logic                 s0_cnt_first,    // position from the counters alone
   output logic [6:0]           s0_cnt_brb,
   output logic                 s0_band_first,
@@ -114,16 +115,21 @@ module rim_frame
     end
   end
 
+  // The ready register clears on the first edge of reset, one cycle after rst
+  // rises, so the port is gated by rst too. Otherwise a beat is taken in the
+  // first cycle of reset.
+  logic ready_q;
+
+  assign s_tready = ready_q & ~rst;
+
   assign s0_valid = s0_tvalid & s0_ready;
 
   // CONTEXT LATCH
   // Every context field is sampled each cycle and held at the S0 beat that
   // starts a symbol, so no s_* input reaches an enable. Framing and the
-  // sequence read the sampled values directly at that beat. The smoothing
-  // step, the loop gains and the track enable change one cycle later, because
-  // the loop filter's adder follows the gain in the same cycle (144 ps short
-  // at synthesis with the bypass). Only an RB of the previous symbol whose
-  // write-back or slope update falls in that one cycle sees the difference.
+  // sequence read the sampled values directly at that beat. The held copies
+  // load one cycle later, because the loop filter's adder follows the gain in
+  // the same cycle (144 ps short at synthesis with the bypass).
   logic                sos;
   logic                ctx_valid_s0;
   logic [3:0]          ctx_symbol_s0;
@@ -202,10 +208,7 @@ module rim_frame
 
   assign ctx_match    = ctx_valid_s0 & (ctx_symbol_s0 == s0_user[4:1]);
   assign start_zero   = sos ? ctx_start_zero_s0 : held_start_zero;
-  assign sym_mu       = held_mu;
-  assign sym_gain_acq = held_gain_acq;
   assign sym_gain_trk = held_gain_trk;
-  assign sym_track_en = held_track_en;
   assign sym_x1       = sos ? ctx_x1_s0 : held_x1;
   assign sym_x2       = sos ? ctx_x2_s0 : held_x2;
 
@@ -251,6 +254,7 @@ module rim_frame
 
   assign s0_band       = in_band;
   assign s0_rb_first   = (pos_beat == 4'd0);
+  assign s0_rb_last    = (pos_beat == 4'(LAST_BEAT));
   assign s0_cnt_first  = (cnt_beat == 4'd0);
   assign s0_cnt_brb    = cnt_brb[6:0];
   assign s0_band_first = in_band & (pos_brb == 0) & (pos_beat == 4'd0);
@@ -310,6 +314,18 @@ module rim_frame
           cnt_ant  <= pos_ant;
         end
       end
+    end
+  end
+
+  // RB SETTINGS
+  // An RB's write-back and slope update read these up to 11 cycles after its
+  // last beat, when the next symbol or a restart may already hold its own
+  // context, so each band RB takes a copy at its last beat.
+  always_ff @(posedge clk) begin
+    if (in_band & s0_rb_last) begin
+      rb_mu       <= held_mu;
+      rb_gain_acq <= held_gain_acq;
+      rb_track_en <= held_track_en;
     end
   end
 
@@ -413,7 +429,7 @@ module rim_frame
     if (rst) begin
       flow       <= CLEARING;
       flow_cnt   <= '0;
-      s_tready   <= 1'b0;
+      ready_q    <= 1'b0;
       done_seq   <= '0;
       flush_load <= 1'b0;
     end else begin
@@ -423,7 +439,7 @@ module rim_frame
           flow_cnt <= flow_cnt + 9'd1;
           if (flow_cnt == 9'd255) begin
             flow       <= READY;
-            s_tready   <= 1'b1;
+            ready_q    <= 1'b1;
             flush_load <= (flow == FLUSHING);
             if (flow == FLUSHING) begin
               done_seq <= flush_seq;
@@ -435,7 +451,7 @@ module rim_frame
           if (flush_withdraw) begin
             flow     <= READY;
             flow_cnt <= '0;
-            s_tready <= 1'b1;
+            ready_q  <= 1'b1;
           end else if (flow_cnt == 9'd31) begin
             flow     <= FLUSHING;
             flow_cnt <= '0;
@@ -445,7 +461,7 @@ module rim_frame
           flow_cnt <= '0;
           if (flush_start) begin
             flow     <= DRAINING;
-            s_tready <= 1'b0;
+            ready_q  <= 1'b0;
           end
         end
       endcase

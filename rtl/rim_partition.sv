@@ -60,14 +60,15 @@ module rim_partition
   assign rst = ~rst_n_sync;
 
   // FRAMING
-  logic [3:0]               sym_mu;
-  logic [3:0]               sym_gain_acq;
   logic [3:0]               sym_gain_trk;
-  logic                     sym_track_en;
+  logic [3:0]               rb_mu;
+  logic [3:0]               rb_gain_acq;
+  logic                     rb_track_en;
   logic [LFSR_W-1:0]        sym_x1;
   logic [LFSR_W-1:0]        sym_x2;
   logic                     s0_band;
   logic                     s0_rb_first;
+  logic                     s0_rb_last;
   logic                     s0_cnt_first;
   logic [6:0]               s0_cnt_brb;
   logic                     s0_band_first;
@@ -118,14 +119,15 @@ module rim_partition
     .ctx_flush_seq  (ctx_flush_seq),
     .ctx_x1         (ctx_x1),
     .ctx_x2         (ctx_x2),
-    .sym_mu         (sym_mu),
-    .sym_gain_acq   (sym_gain_acq),
     .sym_gain_trk   (sym_gain_trk),
-    .sym_track_en   (sym_track_en),
+    .rb_mu          (rb_mu),
+    .rb_gain_acq    (rb_gain_acq),
+    .rb_track_en    (rb_track_en),
     .sym_x1         (sym_x1),
     .sym_x2         (sym_x2),
     .s0_band        (s0_band),
     .s0_rb_first    (s0_rb_first),
+    .s0_rb_last     (s0_rb_last),
     .s0_cnt_first   (s0_cnt_first),
     .s0_cnt_brb     (s0_cnt_brb),
     .s0_band_first  (s0_band_first),
@@ -170,7 +172,7 @@ module rim_partition
   // DELAY TRACKER
   logic signed [TRIG_W-1:0] cos_s2;
   logic signed [TRIG_W-1:0] sin_s2;
-  logic                     acq;
+  logic                     rb_acq;
   logic signed [SUM_W-1:0]  sum_i;
   logic signed [SUM_W-1:0]  sum_q;
   logic [SUM_W-1:0]         mag_sum;
@@ -183,6 +185,7 @@ module rim_partition
     .gate_en       (gate_en),
     .s0_band       (s0_band),
     .s0_rb_first   (s0_rb_first),
+    .s0_rb_last    (s0_rb_last),
     .s0_cnt_first  (s0_cnt_first),
     .s0_cnt_brb    (s0_cnt_brb),
     .s0_band_first (s0_band_first),
@@ -190,9 +193,9 @@ module rim_partition
     .s0_ant        (s0_ant),
     .s0_win_start  (s0_win_start),
     .s0_end_ok     (s0_end_ok),
-    .sym_gain_acq  (sym_gain_acq),
     .sym_gain_trk  (sym_gain_trk),
-    .sym_track_en  (sym_track_en),
+    .rb_gain_acq   (rb_gain_acq),
+    .rb_track_en   (rb_track_en),
     .flush_load    (flush_load),
     .flush_delay   (flush_delay),
     .sum_done      (band_s5 & last_s5),
@@ -204,7 +207,7 @@ module rim_partition
     .held_new      (band_s5 & first_s5),
     .cos_s2        (cos_s2),
     .sin_s2        (sin_s2),
-    .acq           (acq)
+    .rb_acq        (rb_acq)
   );
 
   // ROTATOR 1
@@ -283,8 +286,8 @@ module rim_partition
     .held      (held),
     .brb_s6    (brb_s6),
     .ant_s6    (ant_s6),
-    .acq       (acq),
-    .sym_mu    (sym_mu),
+    .rb_acq    (rb_acq),
+    .rb_mu     (rb_mu),
     .sum_i     (sum_i),
     .sum_q     (sum_q),
     .mag_sum   (mag_sum),

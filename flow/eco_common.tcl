@@ -69,9 +69,13 @@ proc report_eco_timing {label} {
 # therefore adds a setup margin on every check at a partition's clock pin.
 # A pin's uncertainty replaces the clock's, so the margin is added to it.
 proc add_view_margin {} {
-    global eco_round eco_rounds eco_view_margin eco_view_cells eco_view_clock_uncertainty
+    global eco_round eco_rounds eco_view_margin eco_view_cells eco_view_clock_uncertainty eco_setup_margin
     if {$eco_round != $eco_rounds || ![info exists eco_view_margin]} {
         return
+    }
+    if {[info exists eco_setup_margin]} {
+        set_clock_uncertainty -setup [expr {$eco_view_clock_uncertainty + $eco_setup_margin}] [get_clocks clk]
+        puts [format "eco: setup margin %.1f ps on clk" $eco_setup_margin]
     }
     set pins {}
     foreach cell $eco_view_cells {

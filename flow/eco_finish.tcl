@@ -73,6 +73,11 @@ if {!$misses && $eco_round < $eco_rounds && [info exists eco_view_margin]} {
         }
     }
 }
+if {!$misses && $eco_round < $eco_rounds && [info exists eco_setup_margin]
+    && [worst_slack -max] < $eco_setup_margin} {
+    puts [format "eco: %.1f ps of setup slack, under the margin on clk" [worst_slack -max]]
+    set misses 1
+}
 if {$misses && $eco_round < $eco_rounds} {
     set next [expr {$eco_round + 1}]
     puts "eco: round $eco_round leaves misses, round $next follows"

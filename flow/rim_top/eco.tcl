@@ -22,3 +22,9 @@ set eco_slew_buffer $stream_repeater
 set eco_view_margin 20
 set eco_view_cells {rim_partition}
 set eco_view_clock_uncertainty 30
+
+# The last round also times the top's own clk paths 10 ps harder, and a round
+# before it goes on while they have less. On R21's top, bw_in_valid into bus
+# stage 0's clock-gate enable had +6.1 ps in the ECO's own timing, +3.1 ps at
+# sign-off and -1.0 ps in flat timing of both levels, a gap of 7.1 ps.
+set eco_setup_margin 10

@@ -83,7 +83,10 @@ read them yet.
      - The stepping's patch changes the model and the bench too, with runs
        for counts 0, 1 and 2, a clip per partition and the flag across the
        crossing.
-     - Not built yet (next stepping)
+     - B0 benches: ``+test=band_edges`` (cases ``count0`` and ``count177``,
+       counts 0, 1 and 2) in both configurations, ``+test=saturation`` in
+       ``rim_partition.b0`` and ``+test=flush_race_saturation`` in
+       ``rim_top.b0``
    * - DR-10
      - A 0.62 ns ``s_*`` budget left the top 220 ps for 270 ps of wire to the
        far partition.

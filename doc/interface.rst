@@ -112,6 +112,8 @@ edge with ``tvalid`` and ``tready`` high.
   exception needs a symbol that breaks the rule above: an SOS beat accepted in
   the cycle in which a flush becomes due drops ``tready`` for the next cycle
   only, and the flush waits until the symbol ends.
+- ``tready`` can stay high for two ``clk`` cycles after ``rst_n`` falls (its
+  synchronizer), and beats taken then are lost with those in flight.
 
 The compressor stream repeats every beat 8 cycles after the FFT beat was
 transferred, with the same ``tlast`` and ``tuser``, and ``tvalid`` high only
@@ -175,7 +177,7 @@ transfer is taken while ``hresetn`` is low. All accesses must be words
      - OKAY with no wait state
    * - Write of CTRL
      - One wait state, then OKAY, or ERROR (two cycles) when it is refused
-   * - Byte or halfword access
+   * - Byte or halfword access, at any address
      - ERROR (two cycles), and a write changes nothing
    * - Unmapped address
      - Reads 0, writes are ignored, OKAY
@@ -185,8 +187,9 @@ A transfer in the first cycle after ``hresetn`` rises is served.
 Registers
 ---------
 
-Staging registers are read back as written. Their values reach the core only
-through APPLY, at the next symbol boundary.
+Staging registers read back their fields as written. Other bits read 0 and
+ignore writes. Their values reach the core only through APPLY, at a symbol
+boundary (CTRL).
 
 .. list-table::
    :header-rows: 1
@@ -210,8 +213,12 @@ through APPLY, at the next symbol boundary.
      - 0
      - APPLY copies every staging register into the holding register and
        requests a load. FLUSH does the same and also flushes every partition.
-       A load that changes the band start or SCRAMBLE, or the first load after
-       a core reset, flushes as well
+       A load that changes the value of the BAND or SCRAMBLE register (BAND
+       200 to 230 as well), or the first load after a core reset, flushes as
+       well. An APPLY loads at the first symbol boundary at least 4 ``clk``
+       cycles after its OKAY cycle ends. One that ends closer loads there or
+       at the next. BUSY falls within 7 ``hclk`` and 4 ``clk`` cycles of the
+       boundary that loads
    * - 0x008
      - STATUS
      - 0 BUSY
@@ -223,7 +230,8 @@ through APPLY, at the next symbol boundary.
      - 1 CORE_RESET
      - RO
      - 
-     - The core is in reset, as seen in ``hclk``
+     - The core is in reset. Follows ``rst_n`` within 3 ``clk`` and 3
+       ``hclk`` cycles each way
    * - 
      - 
      - 2 reserved
@@ -240,15 +248,16 @@ through APPLY, at the next symbol boundary.
      - 
      - 15:8 CTX_MISS
      - W1C
-     - 0
+     - 0 (core reset only)
      - Partition ``p`` saw a symbol whose context was not published or did
        not match
    * - 
      - 
      - 23:16 FRAME_ERR
      - W1C
-     - 0
-     - Partition ``p`` saw a misplaced SOS or ``tlast``
+     - 0 (core reset only)
+     - Partition ``p`` raised a framing event (specification, Stream
+       framing)
    * - 0x010
      - ENABLE
      - 7:0
@@ -311,8 +320,16 @@ through APPLY, at the next symbol boundary.
      - 35,677
      - Cycles of symbols 1 to 13
 
+A CTX_MISS or FRAME_ERR bit is set in ``clk`` 2 cycles after the beat that
+raises the event, and seen in STATUS at most 3 ``hclk`` cycles later.
+
 Write-1-to-clear bits take 1 to clear and ignore 0. A W1C bit reads 0 from
-the cycle after the write until its clear has completed in ``clk``.
+the cycle after the write until its clear has completed in ``clk``. A clear
+completes within 6 ``clk`` and 4 ``hclk`` cycles of its start. It starts with
+its write, or, while an earlier clear of any bits is in flight, at most 4
+``clk`` and 4 ``hclk`` cycles after that one completes. An event counts when
+it reaches its sticky bit in ``clk``, so one that arrives after the clear is
+applied sets the bit again.
 
 Where requests meet
 -------------------

@@ -92,9 +92,11 @@ the registered beat at S0, and has three states:
   new symbol at that beat, the others enter resync.
 - Resync. Beats pass uncancelled until the next SOS, which starts a symbol.
 
-A framing event drops the RB in progress (no write-back and no tracker update
-for it) and ends cancellation for the rest of that antenna-symbol. Its slope
-is not saved. Beats that are not cancelled pass through the same delay line.
+A ``tlast`` on the SOS beat is a framing event, and the symbol continues in
+resync. A framing event drops the RB in progress (no write-back and no tracker
+update for it) and ends cancellation for the rest of that antenna-symbol. Its
+slope is not saved. Beats that are not cancelled pass through the same delay
+line.
 
 Symbol context
 ~~~~~~~~~~~~~~
@@ -453,7 +455,9 @@ Slot timer
 ``rim_slot_timer`` counts cycles per symbol from the applied symbol lengths
 (SYMLEN0 for symbol 0 of a slot, SYMLEN for the others), 14 symbols a slot and
 20 slots a frame. It runs from reset and restarts at slot 0, symbol 0 on every
-``frame_strobe``. Each symbol's end is a symbol boundary.
+``frame_strobe``. Each symbol's end is a symbol boundary. A ``frame_strobe``
+sampled high on a ``clk`` edge makes the next edge a symbol boundary. A load's
+symbol lengths apply from the air symbol that begins at its boundary.
 
 Seed generator and context
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -516,9 +520,11 @@ What a reset of one domain alone does:
 
 - Core reset. Partitions clear their stores (``fft_tready`` low meanwhile),
   preload slopes of zero and enter acquisition. The shadow configuration
-  returns to its defaults (cancellation off), the slot timer restarts, sticky
-  events clear, and a pending APPLY is withdrawn with APPLY_DROP set. The
-  register file keeps its values. The bus keeps running.
+  returns to its defaults (cancellation off), sticky events clear, and a
+  pending APPLY is withdrawn with APPLY_DROP set. The register file keeps its
+  values. The bus keeps running. The slot timer
+  starts slot 0, symbol 0 when its synchronized reset ends, two ``clk`` edges
+  after ``rst_n`` rises, and its first boundary follows SYMLEN0 cycles later.
 - Fabric reset. The register file returns to its defaults and a pending
   request drops. An APPLY that the core had already seen may still load, and
   the holding register guarantees that it loads whole. The core keeps its last
@@ -544,22 +550,27 @@ Clock trees
   picoseconds to spare. A spare flop joins the nearest leaf of registers
   behind the same gate or port, and never a net that also feeds a gate or
   a buffer.
-- Top. A trunk of BUFx12f repeaters, at most 40 um apart, runs from the
-  ``clk`` pin at the north centre down the central channel to the spine, in
-  the free strip 3.75 um east of the channel centre beside bus stage 1's
-  fence. There
-  an H-tree of equal arms splits west and east, then to the four column
-  centres, where each tap drives the clock pins of the partitions above and
-  below it. Every partition pin therefore sits behind the same number of
-  repeaters and the same wire length. The top's own ``clk`` registers hang on
-  a branch from the spine centre, which the tree builder completes. Delay
-  buffers at the root of that branch then bring the mean latency of the top's
-  registers to the partitions' pin arrival plus the partition's own mean
-  insertion delay at SS, which the partition's views carry beside them.
-  The spare flops of each row get a bisection tree of their own from the
-  nearest H-tree node, one or two flops a leaf, and every leaf is delayed to
-  the same target, so that they sit with the registers they would join in
-  an ECO. ``hclk`` gets its own tree from its north pin.
+- Top. A trunk of BUFx12f repeaters runs from the ``clk`` pin at the north
+  centre down the central channel to the spine, in the free strip 3.75 um
+  east of the channel centre beside bus stage 1's fence. There an H-tree
+  splits west and east to the points midway between two columns, then to the
+  four column centres, where each tap drives the clock pins of the partitions
+  above and below it. Repeaters stand at most 80 um apart, the last at the
+  end of each run. The trunk has a root buffer at the pin and two repeaters
+  over about 124 um. Each arm has two repeaters, over 153.5 um to the west
+  and 146.0 um to the east because of the trunk's offset, and each tap has
+  one over 74.9 um (in R21 each tap buffer drives its two partition pins).
+  Every partition pin therefore sits behind six BUFx12f, and the pins of the
+  east half have 7.5 um less wire than those of the west half. The top's own
+  ``clk`` registers hang on a branch from the spine centre, which the tree
+  builder completes. Delay buffers at the root of that branch then bring the
+  mean latency of the top's registers to the partitions' pin arrival plus
+  the partition's own mean insertion delay at SS, which the partition's
+  views carry beside them. The spare flops of each row get a bisection tree
+  of their own from the nearest H-tree node, one or two flops a leaf, and
+  every leaf is delayed to the same target, so that they sit with the
+  registers they would join in an ECO. ``hclk`` gets its own tree from its
+  north pin.
 - Targets of the flow, inside the specification's limits so that a later
   metal ECO can load any leaf: clock-pin slew at most 55 ps at TT, and port
   registers within 45 ps of the mean arrival, at both levels

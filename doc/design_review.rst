@@ -291,19 +291,19 @@ read them yet.
      - Partition and flat timing of R12
    * - R12-2
      - With the context held from the registered start beat, the smoothing
-       step, the loop gains and the track enable change one cycle later
-       than before. The tracker's last update of a symbol (band start 177,
-       last antenna) falls on the next symbol's start beat when that beat
-       comes exactly 10 cycles after the RB's last beat, which the stream
-       rule allows; it then uses its own symbol's gains, where the previous
-       RTL used the new symbol's. Updates one cycle or more later take the
-       new symbol's gains in both.
+       step, the loop gains and the track enable of a symbol are reloaded
+       one cycle after the next start beat is at S0, while the readers of
+       an RB work up to 11 cycles after its last beat. The tracker's last
+       update of a symbol (band start 177, last antenna) then takes the next
+       symbol's track enable when that symbol starts 9 cycles after the RB's
+       last beat, which the stream rule allows.
      - low
-     - Kept and specified in the plan (Symbol context): bypassing the held
-       copy in that cycle put a mux between the start beat and the loop
-       filter's adder, 144 ps short at synthesis. A side-by-side run of
-       the old and new framing over 1.2 million cycles showed differences
-       only in those fields and only in start-beat cycles.
+     - Made: the partition captures the antenna-symbol's mode, window,
+       smoothing step, loop gains and track enable when an RB's last beat is
+       at S0, and the RB's tracker update, write-back decision and smoothing
+       use that capture. Every RB keeps its own antenna-symbol's values at
+       every legal gap and across framing events (specification, Symbol
+       context and Stream framing).
      - Bench ``+test=band_edges``, case ``gains177`` (next start 9, 10 and
        11 cycles after the last beat), bit-exact on every run, side-by-side
        framing run

@@ -95,8 +95,12 @@ the registered beat at S0, and has three states:
 A ``tlast`` on the SOS beat is a framing event, and the symbol continues in
 resync. A framing event drops the RB in progress (no write-back and no tracker
 update for it) and ends cancellation for the rest of that antenna-symbol. Its
-slope is not saved. Beats that are not cancelled pass through the same delay
-line.
+slope is not saved. An RB that ended before the event keeps its results in the
+aborted antenna-symbol. Its error or pending slope is dropped with that
+antenna-symbol, and in tracking it is still written back (in acquisition
+nothing is written). A symbol started by the SOS case begins clean, with an
+error sum of 0 and no pending slope. Beats that are not cancelled pass through
+the same delay line.
 
 Symbol context
 ~~~~~~~~~~~~~~
@@ -113,17 +117,16 @@ The stream pins go straight to the S0 register, so the context cannot be
 latched by the accepting edge itself. Every context field is registered in
 every cycle, and the S0 beat that starts a symbol holds those registers. At
 that beat, framing, the band position and the sequence states read the
-registered fields directly. The smoothing step, the loop gains and the track
-enable change one cycle later, when the held copy is loaded. Their readers
-work on RBs that ended earlier: the correlator's write-back reads the step 7
-cycles after the RB's last beat was at S0, and the tracker's update reads the
-gains and the track enable 10 cycles after it. A reader sees the difference
-only when the start beat of the next symbol is at S0 in exactly that cycle,
-and then keeps its own symbol's values for that one read. The stream rule on
-symbol starts puts at least 8 cycles between a symbol's last beat and the
-next start, which rules out the correlator's case. The tracker's case needs
-band start 177 (the last RB in the band), the last antenna, and a start of
-symbol exactly 10 cycles after that RB's last beat (design review R12-2).
+registered fields directly.
+
+The readers of an RB's results work after its last beat has left S0, when
+the next symbol or a restart may already have begun. When the RB's last beat
+is at S0, the partition therefore captures the antenna-symbol's mode, the
+window that the RB belongs to, the smoothing step (MU), both loop gains (KA,
+KT) and TRACK_EN. The tracker update, the write-back decision and the
+smoothing of that RB use this capture. Every RB's results stay with its own
+antenna-symbol at every gap that the stream rules allow (9 cycles or more
+between symbols) and across any framing event.
 
 The antenna-symbol is cancelled when the latched ``ctx_enable`` is high. The
 top forms it from the partition's enable bit and the symbol mask.

@@ -366,7 +366,8 @@ Where requests meet
    * - W1C of an event bit against a new event on that bit
      - The event wins and the bit is set after the clear
    * - W1C while an earlier clear is still in flight
-     - The bits join the next clear, which starts when the first completes
+     - The bits join the next clear, which starts after the first completes
+       (W1C timing above)
    * - ``frame_strobe`` in the middle of a symbol
      - The symbol ends there and slot 0, symbol 0 starts. The context computed
        so far is published if complete
@@ -440,7 +441,8 @@ Where requests meet
    * - Clips in several partitions in one cycle
      - One event, the bit is set
    * - W1C of SATURATION while an earlier clear is in flight
-     - The bit joins the next clear, which starts when the first completes
+     - The bit joins the next clear, which starts after the first completes
+       (W1C timing above)
    * - Core reset alone
      - The bit clears and reads 0 no later than the first cycle after
        ``rst_n`` rises

@@ -653,7 +653,7 @@ of repeaters at SS with 5% OCV on M6 (11.9 ohm and 0.176 fF per um):
      - 135.0 ps
 
 A BUFx12f is fastest per um at a hop of about 150 um (0.42 ps/um), which is
-the column pitch (149.65 um), so each stream net that crosses a partition gets
+the column pitch (149.75 um), so each stream net that crosses a partition gets
 one BUFx12f (LVT) in every channel it passes, at the height of the partition
 pin it serves, in the free rows beside the bus-stage fence. That is 948
 repeaters on 474 nets. Counted from the mean clock arrival, an FFT beat

@@ -92,9 +92,15 @@ the registered beat at S0, and has three states:
   new symbol at that beat, the others enter resync.
 - Resync. Beats pass uncancelled until the next SOS, which starts a symbol.
 
-A framing event drops the RB in progress (no write-back and no tracker update
-for it) and ends cancellation for the rest of that antenna-symbol. Its slope
-is not saved. Beats that are not cancelled pass through the same delay line.
+A ``tlast`` on the SOS beat is a framing event, and the symbol continues in
+resync. A framing event drops the RB in progress (no write-back and no tracker
+update for it) and ends cancellation for the rest of that antenna-symbol. Its
+slope is not saved. An RB that ended before the event keeps its results in the
+aborted antenna-symbol. Its error or pending slope is dropped with that
+antenna-symbol, and in tracking it is still written back (in acquisition
+nothing is written). A symbol started by the SOS case begins clean, with an
+error sum of 0 and no pending slope. Beats that are not cancelled pass through
+the same delay line.
 
 Symbol context
 ~~~~~~~~~~~~~~
@@ -111,17 +117,16 @@ The stream pins go straight to the S0 register, so the context cannot be
 latched by the accepting edge itself. Every context field is registered in
 every cycle, and the S0 beat that starts a symbol holds those registers. At
 that beat, framing, the band position and the sequence states read the
-registered fields directly. The smoothing step, the loop gains and the track
-enable change one cycle later, when the held copy is loaded. Their readers
-work on RBs that ended earlier: the correlator's write-back reads the step 7
-cycles after the RB's last beat was at S0, and the tracker's update reads the
-gains and the track enable 10 cycles after it. A reader sees the difference
-only when the start beat of the next symbol is at S0 in exactly that cycle,
-and then keeps its own symbol's values for that one read. The stream rule on
-symbol starts puts at least 8 cycles between a symbol's last beat and the
-next start, which rules out the correlator's case. The tracker's case needs
-band start 177 (the last RB in the band), the last antenna, and a start of
-symbol exactly 10 cycles after that RB's last beat (design review R12-2).
+registered fields directly.
+
+The readers of an RB's results work after its last beat has left S0, when
+the next symbol or a restart may already have begun. When the RB's last beat
+is at S0, the partition therefore captures the antenna-symbol's mode, the
+window that the RB belongs to, the smoothing step (MU), both loop gains (KA,
+KT) and TRACK_EN. The tracker update, the write-back decision and the
+smoothing of that RB use this capture. Every RB's results stay with its own
+antenna-symbol at every gap that the stream rules allow (9 cycles or more
+between symbols) and across any framing event.
 
 The antenna-symbol is cancelled when the latched ``ctx_enable`` is high. The
 top forms it from the partition's enable bit and the symbol mask.
@@ -453,7 +458,9 @@ Slot timer
 ``rim_slot_timer`` counts cycles per symbol from the applied symbol lengths
 (SYMLEN0 for symbol 0 of a slot, SYMLEN for the others), 14 symbols a slot and
 20 slots a frame. It runs from reset and restarts at slot 0, symbol 0 on every
-``frame_strobe``. Each symbol's end is a symbol boundary.
+``frame_strobe``. Each symbol's end is a symbol boundary. A ``frame_strobe``
+sampled high on a ``clk`` edge makes the next edge a symbol boundary. A load's
+symbol lengths apply from the air symbol that begins at its boundary.
 
 Seed generator and context
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -516,9 +523,11 @@ What a reset of one domain alone does:
 
 - Core reset. Partitions clear their stores (``fft_tready`` low meanwhile),
   preload slopes of zero and enter acquisition. The shadow configuration
-  returns to its defaults (cancellation off), the slot timer restarts, sticky
-  events clear, and a pending APPLY is withdrawn with APPLY_DROP set. The
-  register file keeps its values. The bus keeps running.
+  returns to its defaults (cancellation off), sticky events clear, and a
+  pending APPLY is withdrawn with APPLY_DROP set. The register file keeps its
+  values. The bus keeps running. The slot timer
+  starts slot 0, symbol 0 when its synchronized reset ends, two ``clk`` edges
+  after ``rst_n`` rises, and its first boundary follows SYMLEN0 cycles later.
 - Fabric reset. The register file returns to its defaults and a pending
   request drops. An APPLY that the core had already seen may still load, and
   the holding register guarantees that it loads whole. The core keeps its last
@@ -544,22 +553,27 @@ Clock trees
   picoseconds to spare. A spare flop joins the nearest leaf of registers
   behind the same gate or port, and never a net that also feeds a gate or
   a buffer.
-- Top. A trunk of BUFx12f repeaters, at most 40 um apart, runs from the
-  ``clk`` pin at the north centre down the central channel to the spine, in
-  the free strip 3.75 um east of the channel centre beside bus stage 1's
-  fence. There
-  an H-tree of equal arms splits west and east, then to the four column
-  centres, where each tap drives the clock pins of the partitions above and
-  below it. Every partition pin therefore sits behind the same number of
-  repeaters and the same wire length. The top's own ``clk`` registers hang on
-  a branch from the spine centre, which the tree builder completes. Delay
-  buffers at the root of that branch then bring the mean latency of the top's
-  registers to the partitions' pin arrival plus the partition's own mean
-  insertion delay at SS, which the partition's views carry beside them.
-  The spare flops of each row get a bisection tree of their own from the
-  nearest H-tree node, one or two flops a leaf, and every leaf is delayed to
-  the same target, so that they sit with the registers they would join in
-  an ECO. ``hclk`` gets its own tree from its north pin.
+- Top. A trunk of BUFx12f repeaters runs from the ``clk`` pin at the north
+  centre down the central channel to the spine, in the free strip 3.75 um
+  east of the channel centre beside bus stage 1's fence. There an H-tree
+  splits west and east to the points midway between two columns, then to the
+  four column centres, where each tap drives the clock pins of the partitions
+  above and below it. Repeaters stand at most 80 um apart, the last at the
+  end of each run. The trunk has a root buffer at the pin and two repeaters
+  over about 124 um. Each arm has two repeaters, over 153.5 um to the west
+  and 146.0 um to the east because of the trunk's offset, and each tap has
+  one over 74.9 um (in R21 each tap buffer drives its two partition pins).
+  Every partition pin therefore sits behind six BUFx12f, and the pins of the
+  east half have 7.5 um less wire than those of the west half. The top's own
+  ``clk`` registers hang on a branch from the spine centre, which the tree
+  builder completes. Delay buffers at the root of that branch then bring the
+  mean latency of the top's registers to the partitions' pin arrival plus
+  the partition's own mean insertion delay at SS, which the partition's
+  views carry beside them. The spare flops of each row get a bisection tree
+  of their own from the nearest H-tree node, one or two flops a leaf, and
+  every leaf is delayed to the same target, so that they sit with the
+  registers they would join in an ECO. ``hclk`` gets its own tree from its
+  north pin.
 - Targets of the flow, inside the specification's limits so that a later
   metal ECO can load any leaf: clock-pin slew at most 55 ps at TT, and port
   registers within 45 ps of the mean arrival, at both levels
@@ -639,7 +653,7 @@ of repeaters at SS with 5% OCV on M6 (11.9 ohm and 0.176 fF per um):
      - 135.0 ps
 
 A BUFx12f is fastest per um at a hop of about 150 um (0.42 ps/um), which is
-the column pitch (149.65 um), so each stream net that crosses a partition gets
+the column pitch (149.75 um), so each stream net that crosses a partition gets
 one BUFx12f (LVT) in every channel it passes, at the height of the partition
 pin it serves, in the free rows beside the bus-stage fence. That is 948
 repeaters on 474 nets. Counted from the mean clock arrival, an FFT beat

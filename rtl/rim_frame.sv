@@ -4,6 +4,8 @@ module rim_frame
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 rst_n_sync,      // rst before the test-mode hold
+  input  logic                 test_mode,
 
   // STREAM
   input  logic [31:0]          s_tdata,
@@ -116,11 +118,11 @@ module rim_frame
   end
 
   // The ready register clears on the first edge of reset, one cycle after rst
-  // rises, so the port is gated by rst too. Otherwise a beat is taken in the
-  // first cycle of reset.
+  // rises, so the port is gated by the synchronized reset too. Otherwise a
+  // beat is taken in the first cycle of reset.
   logic ready_q;
 
-  assign s_tready = ready_q & ~rst;
+  assign s_tready = ready_q & (rst_n_sync | test_mode);
 
   assign s0_valid = s0_tvalid & s0_ready;
 

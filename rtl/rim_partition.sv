@@ -47,17 +47,20 @@ module rim_partition
 );
 
   // RESET
+  // Test mode holds the synchronized reset off. The stream port's ready is
+  // gated in rim_frame from the synchronizer's output, not from rst's tree,
+  // because that path has only the 220 ps that the port budget leaves inside
+  // the partition.
   logic rst_n_sync;
   logic rst;
 
   rim_reset_sync u_rst (
     .clk        (clk),
     .rst_n      (rst_n),
-    .test_mode  (test_mode),
     .rst_n_sync (rst_n_sync)
   );
 
-  assign rst = ~rst_n_sync;
+  assign rst = ~(rst_n_sync | test_mode);
 
   // FRAMING
   logic [3:0]               sym_gain_trk;
@@ -98,6 +101,8 @@ module rim_partition
   rim_frame u_frame (
     .clk            (clk),
     .rst            (rst),
+    .rst_n_sync     (rst_n_sync),
+    .test_mode      (test_mode),
     .s_tdata        (s_tdata),
     .s_tvalid       (s_tvalid),
     .s_tlast        (s_tlast),

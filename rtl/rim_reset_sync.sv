@@ -1,8 +1,7 @@
-// Reset synchronizer built from plain flops, held off in test mode.
+// Reset synchronizer built from plain flops.
 module rim_reset_sync (
   input  logic clk,
   input  logic rst_n,
-  input  logic test_mode,
   output logic rst_n_sync
 );
 
@@ -14,6 +13,6 @@ module rim_reset_sync (
     stage <= {stage[0], rst_n};
   end
 
-  assign rst_n_sync = stage[1] | test_mode;
+  assign rst_n_sync = stage[1];
 
 endmodule

@@ -137,12 +137,16 @@ module rim_top
   logic                bus_valid1;
 
   // CORE RESET
+  // Test mode holds the synchronized reset off
+  logic core_rst_n_sync;
+
   rim_reset_sync u_reset_sync (
     .clk        (clk),
     .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (core_rst_n)
+    .rst_n_sync (core_rst_n_sync)
   );
+
+  assign core_rst_n = core_rst_n_sync | test_mode;
 
   // REGISTER FILE
   rim_ahb_regs u_regs (

@@ -17,8 +17,9 @@ sdc = ["constraints/rim_partition/shift.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 
-# Port budgets of the partition. The stream pins go straight to and come
-# straight from flops, so the top gets most of the cycle.
+# Port budgets of the partition. The stream inputs go straight to flops and
+# the outputs come from flops, s_tready through one gate with the synchronized
+# reset, so the top gets most of the cycle.
 [[timing.port]]
 name = ["s_tdata*", "s_tvalid", "s_tlast", "s_tuser*"]
 modes = ["func"]

@@ -5,6 +5,9 @@ set_dont_use $dont_use_cells
 
 # PLACEMENT
 global_placement -density $place_density -timing_driven -routability_driven
+if {[file exists $flow_dir/$block/global_place.tcl]} {
+    source $flow_dir/$block/global_place.tcl
+}
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
 set ::flow_scan_timed 1

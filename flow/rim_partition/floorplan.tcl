@@ -103,33 +103,3 @@ place_pin_row $control_west M5 south 2.0 [expr {$centre - 0.5}]
 place_pin_row {clk} M5 south [expr {$centre - 1.0}] [expr {$centre + 1.0}]
 place_pin_row $control_east M5 south [expr {$centre + 0.5}] [expr {$die_width - 2.0}]
 
-# RESET SYNCHRONIZER
-# s_tready is gated by the synchronized reset, and that path has only the
-# 220 ps that the port budget leaves inside the partition. Placed freely, the
-# synchronizer sat among its reset tree's loads and the path missed by 8.8 ps
-# after placement (R22's first attempt), so its flops are fenced beside the
-# s_tready pin. The reset tree starts there, and it has the whole cycle.
-set ready_box [[$db_block findBTerm s_tready] getBBox]
-set ready_y [expr {([$ready_box yMin] + [$ready_box yMax]) / 2.0 / $dbu}]
-set site_step [expr {round(0.054 * $dbu)}]
-set row_step [expr {round($row_height * $dbu)}]
-set fence_left [expr {[$core xMin] + 20 * $site_step}]
-set fence_right [expr {$fence_left + 60 * $site_step}]
-set fence_bottom [expr {[$core yMin] + (int(($ready_y * $dbu - [$core yMin]) / $row_step) - 2) * $row_step}]
-set fence_top [expr {$fence_bottom + 4 * $row_step}]
-set region [odb::dbRegion_create $db_block reset_sync]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region $fence_left $fence_bottom $fence_right $fence_top
-set group [odb::dbGroup_create $region reset_sync]
-set members 0
-foreach inst [$db_block getInsts] {
-    if {[string match "u_rst/*" [$inst getName]]} {
-        $group addInst $inst
-        incr members
-    }
-}
-if {$members == 0} {
-    error "reset_sync fence: no cells of u_rst"
-}
-puts [format "reset_sync fence: %d cells in %.2f x %.2f um at y %.2f um" $members \
-    [expr {($fence_right - $fence_left) / double($dbu)}] [expr {($fence_top - $fence_bottom) / double($dbu)}] $ready_y]

@@ -102,3 +102,4 @@ set control_east [port_names {scan_en test_mode scan_in* scan_out* sts_* spare_*
 place_pin_row $control_west M5 south 2.0 [expr {$centre - 0.5}]
 place_pin_row {clk} M5 south [expr {$centre - 1.0}] [expr {$centre + 1.0}]
 place_pin_row $control_east M5 south [expr {$centre + 0.5}] [expr {$die_width - 2.0}]
+

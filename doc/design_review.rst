@@ -298,15 +298,17 @@ read them yet.
        symbol's track enable when that symbol starts 9 cycles after the RB's
        last beat, which the stream rule allows.
      - low
-     - Made: the partition captures the antenna-symbol's mode, window,
-       smoothing step, loop gains and track enable when an RB's last beat is
-       at S0, and the RB's tracker update, write-back decision and smoothing
-       use that capture. Every RB keeps its own antenna-symbol's values at
-       every legal gap and across framing events (specification, Symbol
-       context and Stream framing).
-     - Bench ``+test=band_edges``, case ``gains177`` (next start 9, 10 and
-       11 cycles after the last beat), bit-exact on every run, side-by-side
-       framing run
+     - Made: the partition captures the antenna-symbol's mode and window,
+       the smoothing step, the acquisition gain and the track enable when an
+       RB's last beat is at S0, and the RB's tracker update, write-back
+       decision and smoothing use that capture. Every RB keeps its own
+       antenna-symbol's values at every legal gap and across framing events
+       (specification, Symbol context and Stream framing).
+     - Bench ``+test=band_edges``, cases ``gains177`` and ``trackgap177``
+       (TRACK_EN alternating, next start 9, 10, 11 and 16 cycles after the
+       last beat), and ``+test=restart_after_rb`` (cases ``cuttrack``,
+       ``cutacq`` and ``cutwrite``, an SOS 1 to 8 cycles after a band RB),
+       bit-exact
    * - R12-3
      - The flush decision no longer reads ``s_tvalid``. If the beat accepted
        in the decision cycle starts a symbol, the flush is withdrawn and

@@ -122,9 +122,10 @@ registered fields directly.
 The readers of an RB's results work after its last beat has left S0, when
 the next symbol or a restart may already have begun. When the RB's last beat
 is at S0, the partition therefore captures the antenna-symbol's mode, the
-window that the RB belongs to, the smoothing step (MU), both loop gains (KA,
-KT) and TRACK_EN. The tracker update, the write-back decision and the
-smoothing of that RB use this capture. Every RB's results stay with its own
+window that the RB belongs to, the smoothing step (MU), the acquisition gain
+(KA) and TRACK_EN. The tracker update, the write-back decision and the
+smoothing of that RB use this capture. The tracking gain (KT) is read at the
+antenna-symbol's ``tlast`` beat at S0. Every RB's results stay with its own
 antenna-symbol at every gap that the stream rules allow (9 cycles or more
 between symbols) and across any framing event.
 
@@ -259,6 +260,10 @@ Band-relative RB ``r`` (0 to ``NUM_RB`` - 1) of antenna ``n`` lives in macro
   its own antenna and address. A read wins a cycle that both want and the
   write takes the next cycle. With back-to-back beats the two never meet.
   The last write of an antenna-symbol is done 14 cycles after ``s_tlast``.
+  A read of the same word in those 12 cycles returns the word before the
+  write. Only an SOS that restarts antenna 0 within 11 cycles after its band
+  RB 0 ended, at band start 0 in tracking, can do that, and the reference
+  model, which writes at once, differs there.
 - No write-back happens for an RB dropped by a framing event, for an
   antenna-symbol that is not cancelled, or during acquisition (below).
 - Clear. After a core reset and on a flush, the store writes zeros to every

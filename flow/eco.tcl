@@ -55,6 +55,10 @@ if {$eco_route eq "changed"} {
 }
 
 # REPAIR
+if {[info exists eco_useful_skew]} {
+    useful_skew BUFx2_ASAP7_75t_$vt_tag([lindex $vt_list 0]) {*}$eco_useful_skew
+}
+
 # The slew margin covers the nets that the resizer can only estimate until they
 # are routed again: 9 pins in u_recon ended at 0.3285 ns against 0.32 at FF (R12).
 repair_design_all -slew_margin $eco_slew_margin

@@ -90,6 +90,67 @@ proc add_view_margin {} {
     puts [format "eco: setup margin %.1f ps at %d partition clock pins" $eco_view_margin [llength $pins]]
 }
 
+# USEFUL SKEW
+# A register that captures a path with less setup slack than slack_limit
+# takes its clock one delay buffer later, where the paths that it launches and
+# the hold of its inputs leave room. A
+# long path from a late leaf into an early one is not mended by sizing: on
+# R22's partition u_frame/cnt_brb[1] (clock 272.3 ps at SS) into
+# u_track/t_rise[2] (208.5 ps) stayed 5.4 ps short after two rounds.
+proc useful_skew {delay_cell endpoints slack_limit launch_room hold_room} {
+    # The path ends are read first, because a later query reuses their storage.
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count $endpoints -endpoint_path_count 1 \
+                          -sort_by_slack -slack_max $slack_limit] {
+        lappend ends [$path_end pin]
+    }
+    set seen {}
+    set leaves {}
+    foreach end $ends {
+        set db_pin [sta::sta_to_db_pin $end]
+        if {$db_pin eq "NULL"} continue
+        set inst [$db_pin getInst]
+        set name [$inst getName]
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+        set clock_iterm [$inst findITerm CLK]
+        if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
+        set sta_inst [$end instance]
+        set launch [lindex [find_timing_paths -path_delay max -from $sta_inst -sort_by_slack] 0]
+        set launch_slack [expr {$launch eq "" ? 1e6 : [sta::time_sta_ui [$launch slack]]}]
+        set clock_pin {}
+        set inputs {}
+        foreach pin [get_pins -of_objects $sta_inst] {
+            set lib_name [get_property $pin lib_pin_name]
+            if {$lib_name eq "CLK"} {
+                set clock_pin $pin
+            } elseif {$lib_name in {D SI}} {
+                lappend inputs $pin
+            }
+        }
+        set hold [lindex [find_timing_paths -path_delay min -to $inputs -sort_by_slack] 0]
+        set hold_slack [expr {$hold eq "" ? 1e6 : [sta::time_sta_ui [$hold slack]]}]
+        if {$launch_slack < $launch_room || $hold_slack < $hold_room || $clock_pin eq {}} {
+            puts [format "useful skew: %s left, %.1f ps setup from it, %.1f ps hold into it" $name $launch_slack $hold_slack]
+            continue
+        }
+        dict lappend leaves [[$clock_iterm getNet] getName] $clock_pin
+    }
+    set added 0
+    dict for {net pins} $leaves {
+        set box [[sta::sta_to_db_pin [lindex $pins 0]] getBBox]
+        set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+        set buffer "useful_skew_$added"
+        insert_buffer -buffer_cell $delay_cell -load_pins $pins -location $location \
+            -buffer_name $buffer -net_name ${buffer}_net
+        puts "useful skew: $buffer on $net for [llength $pins] registers: [lmap pin $pins {get_full_name $pin}]"
+        incr added
+    }
+    puts "useful skew: $added delay buffers"
+}
+
 # Pins and wire size of a net, to find what the repair changed
 proc net_pins {net} {
     set pins {}

@@ -4,3 +4,9 @@
 # address path through the hold buffers of the macro pins
 # (u_store/g_macro[2].u_sram/hold7702, 153.9 ps into 21.0 fF).
 set eco_rounds 2
+
+# Registers that capture a path with less than 10 ps of setup slack may take
+# one delay buffer on their clock (flow/eco_common.tcl): the 20 worst
+# endpoints, where the register's own paths keep 30 ps of setup and its
+# inputs 12 ps of hold, about 5 ps more than a buffer delays them at FF.
+set eco_useful_skew {20 10 30 12}

@@ -76,6 +76,42 @@ proc pin_xy {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# A leaf is out of a spare flop's reach when both L-shaped routes between
+# them cross a macro. On R22's partition a spare flop west of estimate macro
+# 2 joined the leaf whose buffer stood east of it, 31 um away in a straight
+# line, and its clock pin had 309.61 ps of slew at TT with the wire round
+# the macro.
+set macro_boxes {}
+foreach inst [$db_block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set inset [expr {[$db_block getDbUnitsPerMicron]}]
+        lappend macro_boxes [list [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+            [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]]
+    }
+}
+
+proc segment_blocked {x0 y0 x1 y1} {
+    global macro_boxes
+    foreach box $macro_boxes {
+        lassign $box left bottom right top
+        if {$y0 == $y1} {
+            if {$y0 > $bottom && $y0 < $top && max($x0, $x1) > $left && min($x0, $x1) < $right} {
+                return 1
+            }
+        } elseif {$x0 > $left && $x0 < $right && max($y0, $y1) > $bottom && min($y0, $y1) < $top} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc reach_blocked {x y lx ly} {
+    set first [expr {[segment_blocked $x $y $lx $y] || [segment_blocked $lx $y $lx $ly]}]
+    set second [expr {[segment_blocked $x $y $x $ly] || [segment_blocked $x $ly $lx $ly]}]
+    return [expr {$first && $second}]
+}
+
 set leaves {}
 set spare_flops {}
 foreach inst [$db_block getInsts] {
@@ -104,12 +140,12 @@ foreach clock_pin $spare_flops {
     lassign [pin_xy $driver] dx dy
     set best {}
     set distance inf
-    if {[sink_net $net]} {
+    if {[sink_net $net] && ![reach_blocked $x $y $dx $dy]} {
         set distance [expr {abs($dx - $x) + abs($dy - $y)}]
     }
     dict for {name leaf} $leaves {
         lassign $leaf leaf_source lx ly
-        if {$leaf_source ne $source} continue
+        if {$leaf_source ne $source || [reach_blocked $x $y $lx $ly]} continue
         set d [expr {abs($lx - $x) + abs($ly - $y)}]
         if {$d < $distance} {
             set distance $d

@@ -16,7 +16,9 @@ without a stop, rebuilt both levels and both steppings byte-identical to
 the R13 partition, the R16 top and their B0, and passed every step, so the
 figures below, which name the R13 partition and the R16 top, hold for
 release 1.0 as well. The hand-off folders that it wrote name ``c5b6c25`` in
-their manifests.
+their manifests. Later commits mend three RTL faults of the stream port and
+the tracker (``0aa49d7``, ``d0c2bc9``); no layout of that RTL is signed off
+yet, so the views and figures here remain release 1.0's.
 
 Hand-off views
 --------------
@@ -369,7 +371,7 @@ and 1.01%, no placement, base-layer, pin or outline change against A0).
 Open misses
 -----------
 
-No check misses on the R16, R17 and R18 databases, so ``signoff/pending`` has been removed; R20's and R21's misses are listed below. The
+No check misses on the R16, R17 and R18 databases, so ``signoff/pending`` has been removed; the misses of later runs are listed below. The
 *Jhumar-RIM* README, section "What is open", lists what is still to run.
 
 .. list-table::
@@ -380,10 +382,24 @@ No check misses on the R16, R17 and R18 databases, so ``signoff/pending`` has be
      - Best figure
      - Cause
    * - partition
-     - Mutant survivor 98
-     - 30 of 30, 19 of 20 in control (passes, R19)
-     - Changes no port (verification plan, section "Mutants"), but the
-       command's proof of that runs out of time
+     - Mutant survivors (gate window count bit 0, reset of the RB's
+       captured mode)
+     - 30 of 30, 18 of 20 in control (passes, R22)
+     - Change no port (verification plan, section "Mutants"), and the
+       command does not prove them equivalent
+   * - partition
+     - Setup on the mended RTL
+     - -5.4 ps at SS, ``u_frame/cnt_brb[1]`` into ``u_track/t_rise[2]``
+       (R22)
+     - A late leaf into an early one (272.3 and 208.5 ps); the ECO's
+       useful-skew step (``2b3e00a``) has not been through sign-off
+   * - partition
+     - Clock-pin slew and IR drop on the mended RTL
+     - 309.61 ps at TT at ``spare_04_05_2_flop/CLK``; 0.897% and 0.892%
+       at that leaf's buffer (R22)
+     - The spare flop joined a leaf across estimate macro 2; the clock
+       tree's rule against that (``76dc7bc``) has not been through
+       sign-off, and the drop has no mend of its own yet
    * - top
      - Hold through the partitions' outputs at sign-off
      - The main views' clock-to-output, derated early, is up to 29 ps later
@@ -402,5 +418,6 @@ No check misses on the R16, R17 and R18 databases, so ``signoff/pending`` has be
      - func setup -1.0 ps at SS on ``bw_in_valid`` into bus stage 0's clock
        gate enable; +3.1 ps at sign-off (R21)
      - The ECO stopped with +6.1 ps on that path in its own timing, which
-       differs from flat timing by 7.1 ps there; the ECO leaves the top's
-       own paths no margin
+       differs from flat timing by 7.1 ps there; since ``7f0b23a`` its last
+       round adds 10 ps of setup margin on the top's own paths, not yet run
+       on a top

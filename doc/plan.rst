@@ -556,8 +556,8 @@ Clock trees
   than 10 ps. The store's branch is left early, because its registers launch
   the worst paths (into the rotators) and capture with hundreds of
   picoseconds to spare. A spare flop joins the nearest leaf of registers
-  behind the same gate or port, and never a net that also feeds a gate or
-  a buffer.
+  behind the same gate or port that it can reach without going round a
+  macro, and never a net that also feeds a gate or a buffer.
 - Top. A trunk of BUFx12f repeaters runs from the ``clk`` pin at the north
   centre down the central channel to the spine, in the free strip 3.75 um
   east of the channel centre beside bus stage 1's fence. There an H-tree
@@ -567,7 +567,8 @@ Clock trees
   end of each run. The trunk has a root buffer at the pin and two repeaters
   over about 124 um. Each arm has two repeaters, over 153.5 um to the west
   and 146.0 um to the east because of the trunk's offset, and each tap has
-  one over 74.9 um (in R21 each tap buffer drives its two partition pins).
+  one over 74.9 um, as R22's top has them after global routing (each tap
+  buffer drives its two partition pins).
   Every partition pin therefore sits behind six BUFx12f, and the pins of the
   east half have 7.5 um less wire than those of the west half. The top's own
   ``clk`` registers hang on a branch from the spine centre, which the tree

@@ -673,6 +673,30 @@ not measured before those stages, and the table says so.
      - DRC passes; LVS passes
      - 2,392.0
      - ``r21_top_leaves.rst``
+   * - R22
+     - partition
+     - ``make signoff`` on the mended RTL in a clean clone beside the locked
+       limits, fifth attempt on ``23430e4``: two ECO rounds; SIGNOFF FAIL,
+       25 checks passed, failed ``slack``, ``clocks`` (309.61 ps at a spare
+       flop's clock pin), ``ir`` (0.897%) and ``record``
+     - -5.4
+     - -7.2
+     - +8.7 (FF)
+     - 0
+     - DRC passes; LVS passes
+     - 6,319.3
+     - ``r22_make_signoff.rst``
+   * - R22
+     - top
+     - same run, on the failing partition's views, stopped in detailed
+       routing: global route
+     - -22.1
+     - 
+     - +2.2 (FF)
+     - 0 congested gcell edges
+     - not run
+     - 
+     - ``r22_make_signoff.rst``
 
 ``make ci`` on a clean clone of commit ``0f3d044`` (2026-12-22,
 16:56 to 17:16 UTC, 19.5 minutes) reproduced R5 and R6b exactly: partition
@@ -751,3 +775,9 @@ UTC, 29.6 minutes at ``nice`` 15, rc 0) passed beside R21's top flow and
 the B0 run on R20's top. A clean clone
 of ``90936e2`` (06:35 to 06:57 UTC, an otherwise idle machine) passed in
 21.6 minutes, rc 0; the later commit changes documents only.
+
+``.ci/run`` on a clean clone of ``cc44a42`` (2026-12-26, 17:52 to 18:23
+UTC, 31.5 minutes at ``nice`` 19, rc 0) passed beside R22's partition flow:
+the top's bench and coverage (16 items, 100% of lines, 98.8% of branches),
+mutants 29 of 30 and 17 of 20 in control, placement of both levels, the own
+checks, early sign-off, four-state and scan shift.

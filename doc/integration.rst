@@ -388,18 +388,11 @@ No check misses on the R16, R17 and R18 databases, so ``signoff/pending`` has be
      - Change no port (verification plan, section "Mutants"), and the
        command does not prove them equivalent
    * - partition
-     - Setup on the mended RTL
-     - -5.4 ps at SS, ``u_frame/cnt_brb[1]`` into ``u_track/t_rise[2]``
-       (R22)
-     - A late leaf into an early one (272.3 and 208.5 ps); the ECO's
-       useful-skew step (``2b3e00a``) has not been through sign-off
-   * - partition
-     - Clock-pin slew and IR drop on the mended RTL
-     - 309.61 ps at TT at ``spare_04_05_2_flop/CLK``; 0.897% and 0.892%
-       at that leaf's buffer (R22)
-     - The spare flop joined a leaf across estimate macro 2; the clock
-       tree's rule against that (``76dc7bc``) has not been through
-       sign-off, and the drop has no mend of its own yet
+     - Static IR drop on the mended RTL
+     - 0.663% and 0.643% against 0.5% (R23; 0.897% and 0.892% in R22)
+     - A clock leaf's BUFx12f on the M1 rail ends beside estimate macro 2;
+       no mend yet. R23 passes setup (+0.16 ps) and clock slew with
+       ``2b3e00a`` and ``76dc7bc``
    * - top
      - Hold through the partitions' outputs at sign-off
      - The main views' clock-to-output, derated early, is up to 29 ps later

@@ -697,6 +697,18 @@ not measured before those stages, and the table says so.
      - not run
      - 
      - ``r22_make_signoff.rst``
+   * - R23
+     - partition
+     - R22's placed partition from its clock tree on ``76dc7bc`` (spare-flop
+       rule, useful skew in two ECO rounds); SIGNOFF FAIL, 26 checks passed,
+       failed ``ir`` (0.663%) and ``record``
+     - +0.2
+     - 0
+     - +8.8 (FF)
+     - 0
+     - DRC passes; LVS passes
+     - 6,302.6
+     - ``r22_make_signoff.rst``
 
 ``make ci`` on a clean clone of commit ``0f3d044`` (2026-12-22,
 16:56 to 17:16 UTC, 19.5 minutes) reproduced R5 and R6b exactly: partition

@@ -146,10 +146,36 @@ On R22's ECO database with its sign-off SPEF, and before any repair, three
 buffers on three of the tracker's leaves took the worst setup from -5.4 ps
 to +0.5 ps, hold 8.6 ps (a first trial at a hold room of 20 ps).
 
+R23: the partition with both mends
+----------------------------------
+
+R23 took R22's placed partition (``6_dpl``, the same inputs) in a copy of its
+build folder on ``76dc7bc``, not beside the locked limits, through the clock
+tree (3 threads), global and detailed routing, the ECO, views and GDS (12
+threads) and ``signoff run signoff/rim_partition.toml`` (12 threads), 19:36
+to 21:24 UTC, with nothing else running after 19:48. Lines in
+``r22_make_signoff/r23_*.txt``.
+
+- The clock tree moved 42 spare flops (R22: 40), and no spare flop shares a
+  leaf across a macro: ``clocks`` passes, 10 of 10.
+- The ECO's first round put one BUFx2 on each of three of the tracker's
+  leaves (12 registers) and the second on four more leaves (4 registers):
+  -37.0 ps before, +0.8 ps after round 1 and +0.2 ps after round 2 at SS,
+  hold +8.8 ps at FF, no slew miss.
+- ``signoff run``: SIGNOFF FAIL rim_partition, 26 checks passed (``lock``
+  not applicable there), failed ``ir`` and ``record``. Setup +0.16 ps at
+  SS, hold +8.8 ps at FF, 26.89 mW, DRC, LVS, equivalence, bench, coverage,
+  gate-level simulation and mutants (the same two survivors) pass.
+- Static IR drop 0.663% (VDD) and 0.643% (VSS) against 0.5%, at the same
+  leaf buffer beside macro 2 (R22: 0.897% and 0.892%). The worst nodes are
+  the M1 rail ends of the rows that start 2.07 um east of the macro, where
+  that BUFx12f sits.
+- ``record``: wire length 2.0694e+05 um against the recorded 2.0237e+05.
+
 Not done in R22
 ---------------
 
 - A partition that passes sign-off, and with it the top, both B0 stages and
-  the hand-off folders on the mended RTL. The spare flop's leaf and the IR
-  drop beside macro 2 need a flow change that is not written yet.
+  the hand-off folders on the mended RTL. R23 leaves the IR drop beside
+  macro 2 and the recorded figures.
 - ``signoff run --release`` on the four configurations.

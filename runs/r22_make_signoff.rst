@@ -172,6 +172,13 @@ to 21:24 UTC, with nothing else running after 19:48. Lines in
   that BUFx12f sits.
 - ``record``: wire length 2.0694e+05 um against the recorded 2.0237e+05.
 
+.. image:: rim_partition.r23.10_eco.png
+   :width: 600
+
+R23's partition after its ECO (``make pictures`` with ``STAGE=10_eco`` on
+R23's build folder): the tracker in blue, the correlator in green east of
+estimate macro 2, where the IR drop peaks at the macro's south-east rows.
+
 Not done in R22
 ---------------
 

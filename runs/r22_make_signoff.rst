@@ -175,9 +175,11 @@ to 21:24 UTC, with nothing else running after 19:48. Lines in
 .. image:: rim_partition.r23.10_eco.png
    :width: 600
 
-R23's partition after its ECO (``make pictures`` with ``STAGE=10_eco`` on
-R23's build folder): the tracker in blue, the correlator in green east of
-estimate macro 2, where the IR drop peaks at the macro's south-east rows.
+R23's partition after its ECO (``scripts/layout_boxes.tcl`` and
+``scripts/layout_picture.py`` as ``make pictures STAGE=10_eco`` runs them,
+on R23's build folder): the tracker in blue, the correlator in green east of
+estimate macro 2. The IR drop peaks in the rows just east of that macro,
+10 um below the north edge.
 
 Not done in R22
 ---------------

@@ -79,7 +79,7 @@ $(eval $(call stage,4_gpl,3_pdn.odb,global_place))
 $(eval $(call stage,5_spares,4_gpl.odb,spares))
 $(eval $(call stage,5_scan,5_spares.odb,scan))
 $(eval $(call stage,6_dpl,5_scan.odb,detail_place))
-$(eval $(call stage,7_cts,6_dpl.odb,cts))
+$(eval $(call stage,7_cts,6_dpl.odb,cts,flow/rail_ends.tcl))
 $(eval $(call stage,8_grt,7_cts.odb,global_route))
 $(eval $(call stage,9_route,8_grt.odb,detail_route))
 # The ECO's sessions run one after another from flow/eco.sh

@@ -357,6 +357,21 @@ foreach corner {SS FF} {
 repair_design_all
 repair_timing -setup -verbose {*}$setup_repair_args
 repair_hold
+
+# CLOCK BUFFERS AT RAIL ENDS
+# On R22's and R23's partitions the buffer of the free-running leaf
+# clknet_leaf_35_clk_regs stood at the west end of a row that starts beside
+# estimate macro 2, 1.75 um from the first VDD via stack of its rail, with no
+# stack to its west. It had the level's worst static IR drop, 0.897% and then
+# 0.663% against 0.5%, where the worst cell between two stacks was a clock
+# buffer at 0.44%. A level that sets rail_end_reach moves each clock buffer
+# fed from one side from farther than that reach under its first via stack
+# (flow/rail_ends.tcl). A reach of 0.8 um is no worse than the middle between
+# two stacks, 1.49 um from each.
+if {[info exists rail_end_reach]} {
+    source $flow_dir/rail_ends.tcl
+    puts "clock buffers moved off rail ends: [rail_end_move $clock_buffer $rail_end_reach]"
+}
 detailed_placement
 global_connect
 
@@ -364,6 +379,15 @@ global_connect
 check_placement -verbose
 check_constraints $build_dir/reports/7_cts.check_setup.rpt
 check_macros $macro_orientations
+if {[info exists rail_end_reach]} {
+    set rail_end_left [rail_end_buffers $clock_buffer $rail_end_reach]
+    foreach row $rail_end_left {
+        lassign $row inst net side distance
+        puts [format "rail end: %s %s fed from the %s only, %.3f um" [$inst getName] $net $side \
+            [expr {$distance / double([$db_block getDbUnitsPerMicron])}]]
+    }
+    puts "clock buffers fed from one side beyond $rail_end_reach um after legalizing: [llength $rail_end_left]"
+}
 check_supplies 1
 report_design_area
 report_timing_summary 7_cts

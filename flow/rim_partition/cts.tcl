@@ -61,3 +61,8 @@ foreach item $macro_clocks {
 # pins directly, and the extra 24 ps cost hold at FF (flat -8.0 ps, R11).
 set delayed_port_inputs {s_tvalid s_tlast s_tuser* s_tdata*}
 set port_register_offset 0.0
+
+# RAIL ENDS
+# Clock buffers fed from one side of their rail from farther than this move
+# under their first via stack (flow/cts.tcl).
+set rail_end_reach 0.8

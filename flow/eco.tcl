@@ -94,6 +94,9 @@ if {$eco_round == $eco_rounds && [info exists eco_slew_buffer]} {
 add_view_margin
 repair_timing -setup -verbose {*}$setup_repair_args
 repair_hold
+if {[info exists eco_hold_at_macro_pins]} {
+    hold_buffers_to_macro_pins $before_insts
+}
 report_eco_timing "after repair, changed nets estimated"
 
 # LEGALISATION

@@ -151,6 +151,62 @@ proc useful_skew {delay_cell endpoints slack_limit launch_room hold_room} {
     puts "useful skew: $added delay buffers"
 }
 
+# HOLD BUFFERS AT MACRO PINS
+# The hold repair puts a new buffer between the driver and the load. On R24's
+# partition the second round put u_store/g_macro[2].u_sram/hold7850, a BUFx2,
+# beside estimate macro 0, halfway between its driver 78 um west of macro 2
+# and macro 2's address pin: it drove 25.4 fF round macro 1 with 214 ps of
+# slew, and the routed path ended at -59.8 ps at SS where the estimate before
+# routing gave +4.5 ps (R22: hold7702, 153.9 ps into 21.0 fF, -61.2 ps). A new
+# buffer whose every load is a macro pin moves to the centre of those pins,
+# so that the driver that was sized for the long wire keeps it and the
+# buffer drives a stub; the legalizer puts it on the nearest free site
+# outside the macro's halo. A level that sets eco_hold_at_macro_pins takes
+# this step after each round's hold repair. Returns the number moved.
+proc hold_buffers_to_macro_pins {before_insts} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set moved 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before_insts $name]} continue
+        if {![string match hold* [lindex [split $name /] end]]} continue
+        set output {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output $iterm
+            }
+        }
+        if {$output eq {} || [$output getNet] eq "NULL"} continue
+        set loads {}
+        set macro_loads 1
+        foreach iterm [[$output getNet] getITerms] {
+            if {$iterm eq $output || ![$iterm isInputSignal]} continue
+            lappend loads $iterm
+            if {![[[$iterm getInst] getMaster] isBlock]} {
+                set macro_loads 0
+            }
+        }
+        if {![llength $loads] || !$macro_loads || [llength [[$output getNet] getBTerms]]} continue
+        set sx 0
+        set sy 0
+        foreach iterm $loads {
+            set box [$iterm getBBox]
+            set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2}]
+            set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2}]
+        }
+        set x [expr {$sx / [llength $loads]}]
+        set y [expr {$sy / [llength $loads]}]
+        lassign [$inst getLocation] old_x old_y
+        $inst setLocation $x $y
+        puts [format "hold buffer %s moved %.1f um to its macro pins" $name \
+            [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]]
+        incr moved
+    }
+    puts "hold buffers moved to their macro pins: $moved"
+    return $moved
+}
+
 # Pins and wire size of a net, to find what the repair changed
 proc net_pins {net} {
     set pins {}

@@ -10,3 +10,7 @@ set eco_rounds 2
 # endpoints, where the register's own paths keep 30 ps of setup and its
 # inputs 12 ps of hold, about 5 ps more than a buffer delays them at FF.
 set eco_useful_skew {20 10 30 12}
+
+# Hold buffers whose loads are all macro pins go beside those pins
+# (flow/eco_common.tcl).
+set eco_hold_at_macro_pins 1

@@ -55,6 +55,11 @@ if {$eco_route eq "changed"} {
 }
 
 # REPAIR
+# Hold buffers of earlier stages and rounds that drive only macro pins go
+# beside them first, so that the repair sees the long wire on their inputs.
+if {[info exists eco_hold_at_macro_pins]} {
+    hold_buffers_to_macro_pins {}
+}
 if {[info exists eco_useful_skew]} {
     useful_skew BUFx2_ASAP7_75t_$vt_tag([lindex $vt_list 0]) {*}$eco_useful_skew
 }
@@ -107,7 +112,7 @@ foreach inst [$db_block getInsts] {
     set name [$inst getName]
     if {![dict exists $before_insts $name]} continue
     lassign [dict get $before_insts $name] master location status
-    if {[[$inst getMaster] getName] eq $master && $status eq "PLACED"} {
+    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location && $status eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         incr locked
     }

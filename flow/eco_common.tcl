@@ -153,16 +153,19 @@ proc useful_skew {delay_cell endpoints slack_limit launch_room hold_room} {
 
 # HOLD BUFFERS AT MACRO PINS
 # The hold repair puts a new buffer between the driver and the load. On R24's
-# partition the second round put u_store/g_macro[2].u_sram/hold7850, a BUFx2,
-# beside estimate macro 0, halfway between its driver 78 um west of macro 2
-# and macro 2's address pin: it drove 25.4 fF round macro 1 with 214 ps of
-# slew, and the routed path ended at -59.8 ps at SS where the estimate before
-# routing gave +4.5 ps (R22: hold7702, 153.9 ps into 21.0 fF, -61.2 ps). A new
-# buffer whose every load is a macro pin moves to the centre of those pins,
-# so that the driver that was sized for the long wire keeps it and the
-# buffer drives a stub; the legalizer puts it on the nearest free site
-# outside the macro's halo. A level that sets eco_hold_at_macro_pins takes
-# this step after each round's hold repair. Returns the number moved.
+# partition the global route stage's hold repair put
+# u_store/g_macro[2].u_sram/hold7850, a BUFx2, beside estimate macro 0,
+# halfway between its driver 78 um west of macro 2 and macro 2's address
+# pin. After the ECO's second round it drove 25.4 fF round macro 1 with
+# 214 ps of slew, and the routed path ended at -59.8 ps at SS where the
+# estimate before routing gave +4.5 ps (R22: hold7702, 153.9 ps into
+# 21.0 fF, -61.2 ps). A hold buffer whose every load is a macro pin moves to
+# the centre of those pins, so that the repair sees the long wire on its
+# input and the buffer drives a stub; the legalizer puts it on the nearest
+# free site outside the macro's halo. A level that sets
+# eco_hold_at_macro_pins takes this step for every such hold buffer before
+# each round's repair, and for the new ones after the hold repair. Cells
+# named in before_insts are left where they are. Returns the number moved.
 proc hold_buffers_to_macro_pins {before_insts} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]

@@ -407,6 +407,27 @@ if {$block eq "rim_partition"} {
     set sub_on_n [gate ao22 sub_on_n [list $low_57_60 $low_61_63 $sub_n $sub_n] $load_points]
     puts "b0: [move_loads $loads $sub_on_n] loads of [$sub_n getName] moved to the new enable"
 
+    # SCAN LOADS OF THE OLD ENABLE
+    # With its functional loads on the new enable, sub_s6's output drives
+    # only the AO22 and the next scan flop's SI: on R24's B0 2.1 fF against
+    # 13.8 fF in A0, so it switched 24.5 ps sooner at FF and the SI pin of
+    # u_track/power_p[7] missed hold by 5.1 ps (R22's B0: 4.8 ps). The scan
+    # loads take a spare buffer.
+    set scan_loads {}
+    foreach iterm [$sub_n getITerms] {
+        if {[$iterm isInputSignal] && [scan_only $iterm]} {
+            lappend scan_loads $iterm
+        }
+    }
+    if {[llength $scan_loads]} {
+        set scan_points [lmap iterm $scan_loads {center [$iterm getInst]}]
+        set scan_delay [gate buf sub_scan_delay [list $sub_n] $scan_points]
+        foreach iterm $scan_loads {
+            rewire $iterm $scan_delay
+        }
+        puts "b0: [llength $scan_loads] scan loads of [$sub_n getName] behind a spare buffer"
+    }
+
     # SATURATION FLAG
     # clip_s6 follows the new enable through the gates above. The flag flop
     # clears on the partition's reset, as the RTL's does.

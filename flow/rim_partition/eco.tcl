@@ -14,3 +14,9 @@ set eco_useful_skew {20 10 30 12}
 # Hold buffers whose loads are all macro pins go beside those pins
 # (flow/eco_common.tcl).
 set eco_hold_at_macro_pins 1
+
+# Only the nets that a round changed are routed again (flow/eco.tcl). With
+# every net routed again in each round, the store's address path into
+# estimate macro 2 went from +8.7 ps after round 1 to -34.1 ps after round 2
+# at SS on R25, where round 2's estimate gave +10.0 ps.
+set eco_route changed

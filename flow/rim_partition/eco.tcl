@@ -3,7 +3,10 @@
 # -4.6 ps of setup at SS, and the routed wires -61.2 ps, on the store's
 # address path through the hold buffers of the macro pins
 # (u_store/g_macro[2].u_sram/hold7702, 153.9 ps into 21.0 fF).
-set eco_rounds 2
+# With only changed nets routed again (below), R25's second round ended at
+# +10.5 ps setup and -0.6 ps hold at FF on a store address pin, so a third
+# round is allowed.
+set eco_rounds 3
 
 # Registers that capture a path with less than 10 ps of setup slack may take
 # one delay buffer on their clock (flow/eco_common.tcl): the 20 worst

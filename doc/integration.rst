@@ -388,11 +388,18 @@ No check misses on the R16, R17 and R18 databases, so ``signoff/pending`` has be
      - Change no port (verification plan, section "Mutants"), and the
        command does not prove them equivalent
    * - partition
-     - Static IR drop on the mended RTL
-     - 0.663% and 0.643% against 0.5% (R23; 0.897% and 0.892% in R22)
-     - A clock leaf's BUFx12f on the M1 rail ends beside estimate macro 2;
-       no mend yet. R23 passes setup (+0.16 ps) and clock slew with
-       ``2b3e00a`` and ``76dc7bc``
+     - Hold at estimate macro 2's data pins on the mended RTL
+     - -3.7 ps at FF, three endpoints (R25); setup +10.2 ps, static IR
+       drop 0.45% (R24: 0.44%, since ``6cec11a``), every other check passes
+     - The hold chains of the macro's data and address pins change by a few
+       picoseconds each time the ECO routes the nets beside them again
+       (-2.7, -6.5, -0.6 and -3.7 ps at the ends of R25's rounds)
+   * - partition B0
+     - Hold at the scan input that ``sub_s6`` drives
+     - -5.1 ps at FF (R24); +9.1 ps in the views' STA with ``7fee51e``
+       (R26), not through sign-off
+     - B0 moves the net's functional loads to the new enable, and its driver
+       then switches 24.5 ps sooner; the scan load now takes a spare buffer
    * - top
      - Hold through the partitions' outputs at sign-off
      - The main views' clock-to-output, derated early, is up to 29 ps later

@@ -709,6 +709,68 @@ not measured before those stages, and the table says so.
      - DRC passes; LVS passes
      - 6,302.6
      - ``r22_make_signoff.rst``
+   * - R24
+     - partition
+     - ``make signoff`` on ``6cec11a`` (clock buffers off one-sided rail
+       ends) in a clean clone beside the locked limits, R22's placement
+       reused; SIGNOFF FAIL, 27 checks passed, failed ``slack`` (a store
+       address pin behind a hold buffer placed halfway) and ``record``; IR
+       drop 0.44%
+     - -59.8
+     - -59.8
+     - +9.4 (FF)
+     - 0
+     - DRC passes; LVS passes
+     - 6,311.7
+     - ``r24_make_signoff.rst``
+   * - R24
+     - partition B0
+     - same run: 12 spare cells; SIGNOFF FAIL, 28 checks passed, failed
+       ``slack`` (A0's path, and hold -5.1 ps at FF on the scan input that
+       ``sub_s6`` drives) and ``record``
+     - -59.6
+     - 
+     - -5.1 (FF)
+     - 0
+     - DRC passes
+     - 6,311.7
+     - ``r24_make_signoff.rst``
+   * - R24
+     - top
+     - same run, on the failing partition's views, stopped in its first ECO
+       round: global route
+     - -0.5
+     - 
+     - +5.4 (FF)
+     - 0 congested gcell edges
+     - not run
+     - 
+     - ``r24_make_signoff.rst``
+   * - R25
+     - partition
+     - R24's routed partition, the ECO again on ``725d673`` (hold buffers
+       beside macro pins, only changed nets routed again, three rounds);
+       SIGNOFF FAIL, 28 checks passed, failed ``slack`` on hold alone
+       (three data pins of macro 2); IR drop 0.45%, ``record`` passes
+     - +10.2
+     - 0
+     - -3.7 (FF)
+     - 0
+     - DRC passes; LVS passes
+     - 6,308.5
+     - ``r24_make_signoff.rst``
+   * - R26
+     - partition B0
+     - the B0 ECO on ``7fee51e`` (scan load behind a spare buffer) on R24's
+       A0, views only: 13 spare cells, hold +9.1 ps at FF on that scan
+       input
+     - -59.6
+     - 
+     - +9.1 (FF)
+     - 
+     - not run
+     - 
+     - ``r24_make_signoff.rst``
 
 ``make ci`` on a clean clone of commit ``0f3d044`` (2026-12-22,
 16:56 to 17:16 UTC, 19.5 minutes) reproduced R5 and R6b exactly: partition

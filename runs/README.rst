@@ -759,6 +759,17 @@ not measured before those stages, and the table says so.
      - DRC passes; LVS passes
      - 6,308.5
      - ``r24_make_signoff.rst``
+   * - R27
+     - partition
+     - R25's ECO with a fourth round (trial, not committed): round 4 ends at
+       hold -3.6 ps on another data pin of macro 2; ECO stage only
+     - +10.2
+     - 
+     - -3.6 (FF)
+     - 
+     - not run
+     - 
+     - ``r24_make_signoff.rst``
    * - R26
      - partition B0
      - the B0 ECO on ``7fee51e`` (scan load behind a spare buffer) on R24's
@@ -855,3 +866,9 @@ UTC, 31.5 minutes at ``nice`` 19, rc 0) passed beside R22's partition flow:
 the top's bench and coverage (16 items, 100% of lines, 98.8% of branches),
 mutants 29 of 30 and 17 of 20 in control, placement of both levels, the own
 checks, early sign-off, four-state and scan shift.
+
+``.ci/run`` on clean clones of ``6cec11a`` (2026-12-26, 22:12 to 22:40
+UTC, 27.6 minutes at ``nice`` 19, beside R24) and ``725d673`` (2026-12-27,
+02:15 to 02:54 UTC, 39.0 minutes at ``nice`` 19, beside R25's sign-off run
+and R27) passed, rc 0. The later commits change documents and run records
+only.

@@ -108,7 +108,8 @@ R25 ran in a clean clone beside the limits whose build folder took R24's
 partition stages up to ``9_route``, in three attempts, each the ECO stage
 alone (``make BLOCK=rim_partition eco``). Lines in
 ``r24_make_signoff/r25a_partition_eco_round2.txt``,
-``r25b_partition_eco.txt`` and ``r25_partition_eco.txt``.
+``r25b_partition_eco.txt`` and ``r25_partition_eco.txt``; R27 in
+``r27_partition_eco_round4.txt``.
 
 First attempt, on ``f8b45fc`` at 8 threads (full route in each round, as
 R24; the first round's figures were read from its log, which the second
@@ -192,6 +193,23 @@ R25's partition after its ECO (``scripts/layout_boxes.tcl`` and
 ``scripts/layout_picture.py`` as ``make pictures STAGE=10_eco`` runs them,
 on R25's build folder): the store's cells in pink beside the three
 estimate macros, whose hold buffers now stand at their pins.
+
+A fourth round (R27)
+--------------------
+
+R27 ran the ECO stage once more from R24's routed database in a fourth
+clone whose only change to ``725d673`` was ``eco_rounds`` 4 in
+``flow/rim_partition/eco.tcl``, a trial that is not committed, at 12
+threads: rounds 1 to 3 gave R25's figures again, and round 4 repaired with
+7 cells on 14 nets (estimate +10.2 ps / +10.0 ps), the router rerouted 62
+nets beside them, and the round ended at +10.2 ps setup and -3.6 ps hold at
+FF, now on ``wd_in[57]`` of macro 2 (clock 260.1 ps at the macro against
+129.2 ps at the launching register). Another round moves the miss to
+another pin of the same macro rather than removing it, so the partition
+keeps three rounds. What the hold chains of macro 2's data and address
+pins need is more room than the repair's 10 ps margin against the few
+picoseconds that each reroute moves them; R25 saw up to 13.7 ps between a
+round's estimate and its routed result on such a pin.
 
 Not done
 --------

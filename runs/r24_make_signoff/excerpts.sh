@@ -5,7 +5,8 @@
 # log of its sign-off run), ./excerpts.sh
 # r25b DIR (the logs of the second attempt, copied to DIR before the third
 # wrote over them) and ./excerpts.sh r25a ROUND2_LOG (the second round of the
-# first attempt, copied likewise; its first round's log is lost).
+# first attempt, copied likewise; its first round's log is lost);
+# ./excerpts.sh r27 BUILD (the fourth round of R27's trial).
 set -euo pipefail
 what=$1
 build=$2
@@ -64,6 +65,13 @@ r25)
         } > "$here/r25_partition_signoff.txt"
     fi
     ;;
+r27)
+    {
+        echo "# grep -h -E '^eco(:| before| after)|^router violations|^hold buffers moved|^stage time' rim_partition/logs/10_eco.round4.log (R27, the fourth round)"
+        grep -h -E '^eco(:| before| after)|^router violations|^hold buffers moved|^stage time' \
+            "$build/rim_partition/logs/10_eco.round4.log" | clean
+    } > "$here/r27_partition_eco_round4.txt"
+    ;;
 r25b)
     {
         echo "# grep -h -E '^eco(:| before| after)|^router violations|^useful skew|^hold buffers moved|^stage time' 10_eco.log 10_eco.round2.log (second attempt)"
@@ -77,7 +85,7 @@ r25a)
     } > "$here/r25a_partition_eco_round2.txt"
     ;;
 *)
-    echo "excerpts.sh: r24, r25, r25b or r25a" >&2
+    echo "excerpts.sh: r24, r25, r25b, r25a or r27" >&2
     exit 1
     ;;
 esac

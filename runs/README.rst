@@ -770,6 +770,18 @@ not measured before those stages, and the table says so.
      - not run
      - 
      - ``r24_make_signoff.rst``
+   * - R28
+     - partition
+     - R25's ECO with an 18 ps hold uncertainty at the macro clock pins for
+       the hold repair (trial, not committed), stopped in round 2: worse
+       (-32.2 ps setup, -6.6 ps hold before round 2)
+     - -32.2
+     - 
+     - -6.6 (FF)
+     - 
+     - not run
+     - 
+     - ``r24_make_signoff.rst``
    * - R26
      - partition B0
      - the B0 ECO on ``7fee51e`` (scan load behind a spare buffer) on R24's

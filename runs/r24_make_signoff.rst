@@ -211,6 +211,21 @@ pins need is more room than the repair's 10 ps margin against the few
 picoseconds that each reroute moves them; R25 saw up to 13.7 ps between a
 round's estimate and its routed result on such a pin.
 
+A hold margin at the macros (R28)
+---------------------------------
+
+R28 tried that room: a fifth clone whose only change to ``5737f24`` set the
+hold uncertainty of the three macro clock pins to 18 ps (the constraints' 8
+ps plus 10) for each round's hold repair, then read the constraints again.
+The change was not committed. Round 1 added 131 cells (R25: 102); after
+routing the changed nets it reported -2.2 ps setup at SS and -16.6 ps hold
+at FF, and round 2 read the same database at -32.2 ps setup and -6.6 ps
+hold. Reading the constraints again had not removed the pin uncertainty, so
+round 1's reports still carried the 18 ps (-16.6 ps there is -6.6 ps with
+the constraints' 8 ps); why the two sessions differ by 30 ps on setup was
+not found. R28 was stopped in round 2 at 03:11 UTC
+(``r24_make_signoff/r28_partition_eco.txt``).
+
 Not done
 --------
 

@@ -6,7 +6,8 @@
 # r25b DIR (the logs of the second attempt, copied to DIR before the third
 # wrote over them) and ./excerpts.sh r25a ROUND2_LOG (the second round of the
 # first attempt, copied likewise; its first round's log is lost);
-# ./excerpts.sh r27 BUILD (the fourth round of R27's trial).
+# ./excerpts.sh r27 BUILD (the fourth round of R27's trial); ./excerpts.sh
+# r28 BUILD (R28's trial, stopped in its second round).
 set -euo pipefail
 what=$1
 build=$2
@@ -72,6 +73,13 @@ r27)
             "$build/rim_partition/logs/10_eco.round4.log" | clean
     } > "$here/r27_partition_eco_round4.txt"
     ;;
+r28)
+    {
+        echo "# grep -h -E '^eco(:| before| after)|^router violations|^hold buffers moved|^hold repair|^stage time' rim_partition/logs/10_eco.log rim_partition/logs/10_eco.round2.log (R28, stopped in round 2)"
+        grep -h -E '^eco(:| before| after)|^router violations|^hold buffers moved|^hold repair|^stage time' \
+            "$build/rim_partition/logs/10_eco.log" "$build/rim_partition/logs/10_eco.round2.log" | clean
+    } > "$here/r28_partition_eco.txt"
+    ;;
 r25b)
     {
         echo "# grep -h -E '^eco(:| before| after)|^router violations|^useful skew|^hold buffers moved|^stage time' 10_eco.log 10_eco.round2.log (second attempt)"
@@ -85,7 +93,7 @@ r25a)
     } > "$here/r25a_partition_eco_round2.txt"
     ;;
 *)
-    echo "excerpts.sh: r24, r25, r25b, r25a or r27" >&2
+    echo "excerpts.sh: r24, r25, r25b, r25a, r27 or r28" >&2
     exit 1
     ;;
 esac

@@ -222,7 +222,7 @@ routing the changed nets it reported -2.2 ps setup at SS and -16.6 ps hold
 at FF, and round 2 read the same database at -32.2 ps setup and -6.6 ps
 hold. Reading the constraints again had not removed the pin uncertainty, so
 round 1's reports still carried the 18 ps (-16.6 ps there is -6.6 ps with
-the constraints' 8 ps); why the two sessions differ by 30 ps on setup was
+the constraints' 8 ps); why the two OpenROAD sessions differ by 30 ps on setup was
 not found. R28 was stopped in round 2 at 03:11 UTC
 (``r24_make_signoff/r28_partition_eco.txt``).
 

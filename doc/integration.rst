@@ -393,7 +393,7 @@ No check misses on the R16, R17 and R18 databases, so ``signoff/pending`` has be
        drop 0.45% (R24: 0.44%, since ``6cec11a``), every other check passes
      - The hold chains of the macro's data and address pins change by a few
        picoseconds each time the ECO routes the nets beside them again
-       (-2.7, -6.5, -0.6 and -3.7 ps at the ends of R25's rounds)
+       (-6.5, -0.6 and -3.7 ps at the ends of R25's rounds)
    * - partition B0
      - Hold at the scan input that ``sub_s6`` drives
      - -5.1 ps at FF (R24); +9.1 ps in the views' STA with ``7fee51e``

@@ -1,5 +1,5 @@
-R24 and R25: the partition's IR drop, its ECO and B0's scan hold
-================================================================
+R24 to R28: the partition's IR drop, its ECO and B0's scan hold
+===============================================================
 
 R24 is ``make signoff`` on ``6cec11a`` in a clean clone beside the
 specification's locked limits, 12 threads, started 22:01 UTC. Its build
@@ -7,7 +7,9 @@ folder took the partition's stages up to detailed placement (``6_dpl``) from
 R22's, whose hashed inputs are the same, and its ``kit`` folder; every later
 stage and both levels' other stages ran anew. R25 runs the partition's ECO
 again from R24's routed database (``9_route``) in a second clean clone beside
-the limits, with the ECO mends below, at 8 threads, beside R24.
+the limits, with the ECO mends below, in three attempts (8, 8 and 12
+threads), and then its views, GDS and sign-off. R26 runs the partition's B0
+ECO on R24's A0; R27 and R28 are trials of the ECO that are not committed.
 
 The partition's clock tree (R24)
 --------------------------------
@@ -37,9 +39,8 @@ and ``record`` (lines in ``r24_make_signoff/partition_signoff.txt``):
   ``u_store/g_macro[2].u_sram/hold7850`` (BUFx2), stood beside estimate
   macro 0, halfway between its driver 78 um west of macro 2 and the pin,
   and drove 25.4 fF round macro 1 with 214 ps of slew. The global route
-  stage's hold repair had put it there. The ECO's second round took the
-  repeater out of the path ahead of it, and its estimate of the changed
-  nets gave +4.5 ps where the full route gave -59.8 ps.
+  stage's hold repair had put it there. The ECO's second round's estimate
+  of the changed nets gave +4.5 ps where its full route gave -59.8 ps.
 - ``record``: setup slack and wire length (2.0763e+05 um against 2.0237e+05).
 
 Passed, among the rest: hold +9.4 ps at FF, DRC, LVS, equivalence, the bench
@@ -124,7 +125,7 @@ attempt wrote over):
      - After its full route
    * - 1
      - -5.8 ps / -2.7 ps
-     - 68 hold buffers of macro 2's pins moved (18.8 to 37.2 um); +8.8 ps
+     - 68 hold buffers of macro 2's pins moved (2.6 to 37.2 um); +8.8 ps
        / +10.0 ps, 102 cells added
      - +8.7 ps / -1.0 ps
    * - 2
@@ -139,7 +140,7 @@ same sites, so they count as neither moved nor changed. Round 2's worst path is
 the same store address path into macro 2 (``addr_in[1]``), through two hold
 buffers of the store's address logic and one inside the macro's wrapper
 that drives a repeater; the full route of every net in round 2 moved it by
-43 ps against its estimate.
+at least 44 ps against its estimate.
 
 ``2f955f6`` routes again only the nets that a round changed, as the top's
 ECO and the B0 ECO do. Second attempt, on ``2f955f6`` at 8 threads:
@@ -171,8 +172,8 @@ attempt. Round 3 repaired with 2 cells on 4 nets (estimate +10.5 ps /
 +10.2 ps setup at SS and -3.7 ps hold at FF on ``wd_in[24]`` of macro 2, a
 path through eight hold buffers. The hold of the
 macro's data and address pins moves by several picoseconds with each
-reroute of the nets beside them: -2.7, -6.5, -0.6 and -3.7 ps at the ends
-of the rounds.
+reroute of the nets beside them: the worst hold was -6.5, -0.6 and -3.7 ps
+at the ends of the three rounds, each time at a pin of macro 2.
 
 The third attempt's database went on through the partition's views and GDS
 and ``signoff run signoff/rim_partition.toml`` (12 threads):
@@ -192,7 +193,7 @@ um). Power 26.89 mW, cell area 6,308.5 um2.
 R25's partition after its ECO (``scripts/layout_boxes.tcl`` and
 ``scripts/layout_picture.py`` as ``make pictures STAGE=10_eco`` runs them,
 on R25's build folder): the store's cells in pink beside the three
-estimate macros, whose hold buffers now stand at their pins.
+estimate macros; the hold buffers of macro 2's pins stand beside them.
 
 A fourth round (R27)
 --------------------

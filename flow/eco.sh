@@ -5,6 +5,7 @@
 # $BUILD_DIR/10_eco.next as its last act (eco_next in flow/eco_common.tcl):
 #   round N      flow/eco.tcl, round N (log 10_eco.log, 10_eco.roundN.log)
 #   route N A    flow/eco_route.tcl, round N's detailed route, attempt A
+#   trim N       flow/eco_trim.tcl, hold trim of the last round N's database
 #   done         10_eco.odb is written and the stage has ended
 # A session that fails, or ends without naming the next, fails the stage.
 # Environment: BLOCK, BUILD_DIR, KIT_LIB_DIR, PARTITION_VIEW_DIR, THREADS.
@@ -26,6 +27,10 @@ while [ "$step" != done ]; do
         round)
             [ "$round" = 1 ] && log=10_eco.log || log=$tag.log
             script=$flow/eco.tcl
+            attempt= ;;
+        trim)
+            log=$tag.trim.log
+            script=$flow/eco_trim.tcl
             attempt= ;;
         route)
             log=$tag.route$3.log

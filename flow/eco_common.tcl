@@ -330,3 +330,136 @@ proc eco_next {step} {
     file rename -force $build_dir/10_eco.next.tmp $build_dir/10_eco.next
     puts "eco: next session: $step"
 }
+
+# HOLD TRIM
+# The hold chains at estimate macro 2's data and address pins of the
+# partition move by several picoseconds each time a round routes the nets
+# beside them again: R25's rounds ended at -6.5, -0.6 and -3.7 ps at FF, and
+# a fourth round (R27) at -3.6 ps on another pin. A cell swapped for its twin
+# of a slower threshold voltage has the same outline and pins in the kit's
+# LEF, so its wires stay as routed and the extracted parasitics stay valid:
+# the trim adds delay where hold is short without a reroute. For each hold
+# endpoint under target_ps at FF, worst first, the cells of its data path
+# take the next slower twin (SLVT to LVT, LVT to RVT): the combinational
+# cells nearest the endpoint first, the launching register last. A swap
+# stands only where the design's worst setup slack stays at or above the
+# lower of its value before and floor_ps, the cell's own output keeps
+# floor_ps of setup slack, the endpoint gains hold slack, the total negative
+# hold slack does not fall, the worst hold slack stays within 0.1 ps of the
+# lower of its value before and target_ps (a register's clock pin loads its
+# clock net a little differently), and no slew or capacitance limit is newly
+# broken; otherwise the cell goes back. Clock cells, clock gates and macros
+# are left alone. Returns the number of cells swapped.
+proc slower_twin {master} {
+    if {[regexp {^(.+_ASAP7_75t_)(SL|L)$} $master -> stem tag]} {
+        set twin [expr {$tag eq "SL" ? "${stem}L" : "${stem}R"}]
+        if {[get_lib_cells -quiet */$twin] ne {}} {
+            return $twin
+        }
+    }
+    return {}
+}
+proc limit_violations {} {
+    # The fanout count stops OpenROAD here (signal 11 in CheckFanouts), and a
+    # swap changes no fanout.
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+# Worst slack and the sum of negative slack from the paths themselves:
+# worst_slack and total_negative_slack went stale after a register's swap
+# (-1138.6 ps of setup, where no path had less than -100 ps).
+proc trim_slack {kind} {
+    set worst 1e30
+    set total 0.0
+    foreach path_end [find_timing_paths -path_delay $kind -group_path_count 10000 -endpoint_path_count 1 \
+                          -sort_by_slack -slack_max 0] {
+        set slack [sta::time_sta_ui [$path_end slack]]
+        set total [expr {$total + $slack}]
+        set worst [expr {min($worst, $slack)}]
+    }
+    if {$worst == 1e30} {
+        foreach path_end [find_timing_paths -path_delay $kind -group_path_count 1 -sort_by_slack] {
+            set worst [expr {min($worst, [sta::time_sta_ui [$path_end slack]])}]
+        }
+    }
+    return [list $worst $total]
+}
+proc hold_trim {target_ps floor_ps {max_swaps 200}} {
+    set swapped 0
+    set tried {}
+    set limits [limit_violations]
+    while {$swapped < $max_swaps} {
+        # Each short endpoint with the cells of its data path, nearest the
+        # endpoint first. The path's pins run from the endpoint back through
+        # the launching register into the clock tree, which is not taken.
+        set ends {}
+        foreach path_end [find_timing_paths -path_delay min -corner FF -group_path_count 100 \
+                              -endpoint_path_count 1 -sort_by_slack -slack_max $target_ps] {
+            set cells {}
+            foreach pin [[$path_end path] pins] {
+                if {[get_property $pin direction] ne "output"} continue
+                set inst [$pin instance]
+                set master [[sta::sta_to_db_inst $inst] getMaster]
+                if {[$master isBlock] || [string match ICG* [$master getName]]} break
+                lappend cells $inst
+                if {[$master isSequential]} break
+            }
+            lappend ends [list [$path_end pin] [sta::time_sta_ui [$path_end slack]] $cells]
+        }
+        if {![llength $ends]} break
+        set progress 0
+        foreach end $ends {
+            lassign $end pin slack cells
+            foreach inst $cells {
+                set name [get_full_name $inst]
+                if {[dict exists $tried $name]} continue
+                dict set tried $name 1
+                set master [[[sta::sta_to_db_inst $inst] getMaster] getName]
+                set twin [slower_twin $master]
+                if {$twin eq {}} continue
+                lassign [trim_slack max] setup_before
+                lassign [trim_slack min] hold_before tns_before
+                set end_before [get_property $pin slack_min]
+                replace_cell $inst [lindex [get_lib_cells */$twin] 0]
+                set own [get_property [get_pins -of_objects $inst -filter "direction == output"] slack_max]
+                lassign [trim_slack max] setup_after
+                lassign [trim_slack min] hold_after tns_after
+                set reason {}
+                if {$setup_after < min($setup_before, $floor_ps)} {
+                    set reason [format "worst setup %.1f ps" $setup_after]
+                } elseif {$own < $floor_ps} {
+                    set reason [format "own setup %.1f ps" $own]
+                } elseif {[get_property $pin slack_min] <= $end_before} {
+                    set reason "no hold gained"
+                } elseif {$tns_after < $tns_before} {
+                    set reason "hold TNS fell"
+                } elseif {$hold_after < min($hold_before, $target_ps) - 0.1} {
+                    set reason [format "worst hold %.1f ps" $hold_after]
+                } elseif {[limit_violations] > $limits} {
+                    set reason "limit broken"
+                }
+                if {$reason ne {}} {
+                    replace_cell $inst [lindex [get_lib_cells */$master] 0]
+                    # The swap back must give the same timing, or the session
+                    # has lost parasitics and its choices are void.
+                    lassign [trim_slack max] setup_back
+                    lassign [trim_slack min] hold_back
+                    if {abs($setup_back - $setup_before) > 0.01 || abs($hold_back - $hold_before) > 0.01} {
+                        error [format "hold trim: %s back to %s gives %.2f ps setup and %.2f ps hold, not %.2f and %.2f" \
+                            $name $master $setup_back $hold_back $setup_before $hold_before]
+                    }
+                    puts "hold trim: $name $master kept ($reason with $twin)"
+                    continue
+                }
+                incr swapped
+                set progress 1
+                puts [format "hold trim: %s %s to %s for %s (%.1f ps before, %.1f ps after); own setup %.1f ps, worst setup %.1f ps" \
+                    $name $master $twin [get_full_name $pin] $slack [get_property $pin slack_min] $own $setup_after]
+                break
+            }
+        }
+        if {!$progress} break
+    }
+    puts [format "hold trim: %d cells swapped; worst hold %.1f ps, worst setup %.1f ps" \
+        $swapped [lindex [trim_slack min] 0] [lindex [trim_slack max] 0]]
+    return $swapped
+}

@@ -86,13 +86,20 @@ if {$misses && $eco_round < $eco_rounds} {
     if {$misses} {
         puts "eco: round $eco_round leaves misses, and no round is left"
     }
-
-    # FINISHED STAGE
-    # The database goes last, because make takes it as the stage's end.
-    foreach extension {def v odb} {
-        file copy -force $build_dir/$round_database.$extension $build_dir/10_eco.$extension.tmp
-        file rename -force $build_dir/10_eco.$extension.tmp $build_dir/10_eco.$extension
+    # A level that sets eco_hold_trim ends with a hold trim where hold is
+    # under that many ps (flow/eco_trim.tcl), in a session that does not
+    # extract, since this one has rewritten the wires.
+    if {[info exists eco_hold_trim] && [worst_slack -min] < $eco_hold_trim} {
+        puts [format "eco: %.1f ps of hold slack, under the trim's target of %.1f ps" [worst_slack -min] $eco_hold_trim]
+        eco_next "trim $eco_round"
+    } else {
+        # FINISHED STAGE
+        # The database goes last, because make takes it as the stage's end.
+        foreach extension {def v odb} {
+            file copy -force $build_dir/$round_database.$extension $build_dir/10_eco.$extension.tmp
+            file rename -force $build_dir/10_eco.$extension.tmp $build_dir/10_eco.$extension
+        }
+        puts "eco: round $eco_round is the last, $round_database saved as 10_eco"
+        eco_next done
     }
-    puts "eco: round $eco_round is the last, $round_database saved as 10_eco"
-    eco_next done
 }

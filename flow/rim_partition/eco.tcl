@@ -23,3 +23,11 @@ set eco_hold_at_macro_pins 1
 # estimate macro 2 went from +8.7 ps after round 1 to -34.1 ps after round 2
 # at SS on R25, where round 2's estimate gave +10.0 ps.
 set eco_route changed
+
+# Hold still under 2 ps at FF after the last round is trimmed by slower
+# threshold-voltage twins of cells on the short paths, which changes no wire
+# (flow/eco_trim.tcl); a swap keeps 10 ps of setup slack at the cell and the
+# design's worst setup slack. R25's last round ended at -3.7 ps on a data pin
+# of estimate macro 2.
+set eco_hold_trim 2
+set eco_hold_trim_floor 10

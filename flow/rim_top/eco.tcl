@@ -28,3 +28,10 @@ set eco_view_clock_uncertainty 30
 # stage 0's clock-gate enable had +6.1 ps in the ECO's own timing, +3.1 ps at
 # sign-off and -1.0 ps in flat timing of both levels, a gap of 7.1 ps.
 set eco_setup_margin 10
+
+# Hold still under 2 ps after the last round is trimmed by slower
+# threshold-voltage twins of cells on the short paths, which changes no wire
+# (flow/eco_trim.tcl), as at the partition; a swap keeps 10 ps of setup slack
+# at the cell, with the margins above, and the design's worst setup slack.
+set eco_hold_trim 2
+set eco_hold_trim_floor 10

@@ -794,6 +794,20 @@ not measured before those stages, and the table says so.
      - not run
      - 
      - ``r24_make_signoff.rst``
+   * - R29
+     - partition
+     - ``make signoff`` on ``ad2a1c5`` (the ECO's hold trim) in a clean
+       clone beside the locked limits, R24's stages to ``9_route`` reused;
+       three ECO rounds as R25, then seven cells swapped for slower
+       threshold-voltage twins; SIGNOFF PASS, 29 checks; IR drop 0.45%,
+       ``record`` passes
+     - +10.2
+     - 0
+     - +6.0 (FF)
+     - 0
+     - DRC passes; LVS passes
+     - 6,308.5
+     - ``r29_make_signoff.rst``
 
 ``make ci`` on a clean clone of commit ``0f3d044`` (2026-12-22,
 16:56 to 17:16 UTC, 19.5 minutes) reproduced R5 and R6b exactly: partition

@@ -334,10 +334,11 @@ b0-synth: b0-rtl
 
 # Cells of each change on the spare cells alone. A module is mapped from A0's
 # and from B0's RTL and the difference counted, except rim_recon_sub, whose
-# resynthesis moves the unchanged datapath: there the cone of the new subtract
-# enable (sub_on) is counted. The top's own logic only rewires the flag chain.
+# resynthesis moves the unchanged datapath: there the cones of the count term
+# (count_ok) and of the new D input of sub_s4 (sub_next) are counted, with the
+# flops that B0 adds. The top's own logic only rewires the flag chain.
 B0_GATES := $(B0)/gates
-B0_CONES := "partition rim_recon_sub rim_cmul - - sub_on" \
+B0_CONES := "partition rim_recon_sub rim_cmul - - count_ok,sub_next" \
             "partition rim_partition rim_reset_sync,rim_frame,rim_seq_gen,rim_delay_track,rim_derotator,rim_est_store,rim_recon_sub,rim_correlator - - -" \
             "top rim_top rim_partition,rim_reset_sync,rim_ahb_regs,rim_cfg_cdc,rim_sts_cdc,rim_slot_timer,rim_seed_gen,rim_bus_stage - - -" \
             "top rim_sts_cdc - WIDTH=16 WIDTH=17 -" \
@@ -348,7 +349,7 @@ b0-gates: b0-rtl | $(KIT)/lib/.unpacked
 	@for cone in $(B0_CONES); do \
 	    set -- $$cone; \
 	    boxes=$$(echo $$3 | tr , ' ' | sed 's/^-$$//'); \
-	    nets=$$(echo $$6 | sed 's/^-$$//'); \
+	    nets=$$(echo $$6 | sed 's/^-$$//' | tr , ' '); \
 	    for rev in a0 b0; do \
 	        if [ $$rev = a0 ]; then dir=rtl; params=$$4; else dir=$(B0)/rtl; params=$$5; fi; \
 	        [ "$$params" = - ] && params=; \
@@ -358,8 +359,10 @@ b0-gates: b0-rtl | $(KIT)/lib/.unpacked
 	    a0=$$(awk '$$NF == "cells" {print $$1; exit}' $(B0_GATES)/$$2.a0.txt); \
 	    b0=$$(awk '$$NF == "cells" {print $$1; exit}' $(B0_GATES)/$$2.b0.txt); \
 	    if [ -n "$$nets" ]; then \
-	        added=$$(awk '$$NF == "cells" {n = $$1} END {print n}' $(B0_GATES)/$$2.b0.txt); \
-	        printf '%-10s %-14s cone of %s: %d cells\n' $$1 $$2 $$nets $$added; \
+	        added=$$(awk '$$NF == "cells" && seen++ {n += $$1} END {print n + 0}' $(B0_GATES)/$$2.b0.txt); \
+	        flops_a0=$$(awk '$$2 ~ /^DFFHQN/ {print $$1; exit}' $(B0_GATES)/$$2.a0.txt); \
+	        flops_b0=$$(awk '$$2 ~ /^DFFHQN/ {print $$1; exit}' $(B0_GATES)/$$2.b0.txt); \
+	        printf '%-10s %-14s cones of %s: %d cells and %d flops\n' $$1 $$2 "$$nets" $$added $$((flops_b0 - flops_a0)); \
 	    else \
 	        printf '%-10s %-14s A0 %5d  B0 %5d  added %4d\n' $$1 $$2 $$a0 $$b0 $$((b0 - a0)); \
 	    fi; \

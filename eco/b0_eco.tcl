@@ -388,49 +388,34 @@ global_route -start_incremental
 
 if {$block eq "rim_partition"} {
     # BYPASS OF YOUNG ESTIMATES
-    # The subtract stage reads the inverted enable from sub_s6's output. The
-    # new inverted enable also holds when every count bit 63:57 of "held" is
-    # zero (the flops give the bits inverted).
-    set sub_n [register_out u_recon/sub_s6]
-    set held {}
+    # The OR of count bits 63:57 of the store's current word is taken at S2
+    # (the flops give the bits inverted) and registered in a spare flop beside
+    # sub_s4, whose D input it gates. sub_s6 then carries the bypass to the
+    # subtract mux and the clip term, so their loads stay as in A0.
+    set current {}
     for {set bit 57} {$bit < 64} {incr bit} {
-        lappend held [register_out u_recon/held\[$bit\]]
+        lappend current [register_out u_store/current\[$bit\]]
     }
-    set low_pair0 [gate nand2 held_57_58 [lrange $held 0 1]]
-    set low_pair1 [gate nand2 held_59_60 [lrange $held 2 3]]
-    set low_pair2 [gate nand2 held_61_62 [lrange $held 4 5]]
-    set held_63 [gate inv held_63 [lrange $held 6 6]]
-    set low_57_60 [gate nor2 held_low_57_60 [list $low_pair0 $low_pair1]]
-    set low_61_63 [gate nor2 held_low_61_63 [list $low_pair2 $held_63]]
-    set loads [functional_loads $sub_n]
-    set load_points [lmap iterm $loads {center [$iterm getInst]}]
-    set sub_on_n [gate ao22 sub_on_n [list $low_57_60 $low_61_63 $sub_n $sub_n] $load_points]
-    puts "b0: [move_loads $loads $sub_on_n] loads of [$sub_n getName] moved to the new enable"
-
-    # SCAN LOADS OF THE OLD ENABLE
-    # With its functional loads on the new enable, sub_s6's output drives
-    # only the AO22 and the next scan flop's SI: on R24's B0 2.1 fF against
-    # 13.8 fF in A0, so it switched 24.5 ps sooner at FF and the SI pin of
-    # u_track/power_p[7] missed hold by 5.1 ps (R22's B0: 4.8 ps). The scan
-    # loads take a spare buffer.
-    set scan_loads {}
-    foreach iterm [$sub_n getITerms] {
-        if {[$iterm isInputSignal] && [scan_only $iterm]} {
-            lappend scan_loads $iterm
-        }
-    }
-    if {[llength $scan_loads]} {
-        set scan_points [lmap iterm $scan_loads {center [$iterm getInst]}]
-        set scan_delay [gate buf sub_scan_delay [list $sub_n] $scan_points]
-        foreach iterm $scan_loads {
-            rewire $iterm $scan_delay
-        }
-        puts "b0: [llength $scan_loads] scan loads of [$sub_n getName] behind a spare buffer"
-    }
+    set any_57_58 [gate nand2 count_57_58 [lrange $current 0 1]]
+    set any_59_60 [gate nand2 count_59_60 [lrange $current 2 3]]
+    set any_61_62 [gate nand2 count_61_62 [lrange $current 4 5]]
+    set bit_63 [gate inv count_63 [lrange $current 6 6]]
+    set low_57_60 [gate nor2 count_low_57_60 [list $any_57_58 $any_59_60]]
+    set low_61_63 [gate nor2 count_low_61_63 [list $any_61_62 $bit_63]]
+    set count_ok [gate nand2 count_ok [list $low_57_60 $low_61_63]]
+    set sub_s4 [register u_recon/sub_s4]
+    set count_flop [flop count_ok_s3 clk [center $sub_s4]]
+    wire_d $count_flop $count_ok
+    set young_s3 [[$count_flop findITerm QN] getNet]
+    set sub_d [$sub_s4 findITerm D]
+    set sub_d_n [gate inv sub_s4_d_n [list [$sub_d getNet]] [list [center $sub_s4]]]
+    set sub_next [gate nor2 sub_next [list $sub_d_n $young_s3] [list [center $sub_s4]]]
+    rewire $sub_d $sub_next
+    puts "b0: [$sub_s4 getName] takes its D input through the count term"
 
     # SATURATION FLAG
-    # clip_s6 follows the new enable through the gates above. The flag flop
-    # clears on the partition's reset, as the RTL's does.
+    # clip_s6 follows sub_s6. The flag flop clears on the partition's reset,
+    # as the RTL's does.
     set clip [named_net clip_s6]
     set flag_in [port_net spare_in\[0\]]
     if {$flag_in eq "NULL"} {

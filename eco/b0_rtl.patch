@@ -67,26 +67,38 @@ diff -ruN a/rtl/rim_partition.sv b/rtl/rim_partition.sv
  
  endmodule
 diff -ruN a/rtl/rim_recon_sub.sv b/rtl/rim_recon_sub.sv
---- a/rtl/rim_recon_sub.sv	2026-12-23 15:12:41.266467092 +0000
-+++ b/rtl/rim_recon_sub.sv	2026-12-23 15:12:55.481940392 +0000
-@@ -89,11 +89,15 @@
-     end
+--- a/rtl/rim_recon_sub.sv	2026-12-27 05:57:40.702082615 +0000
++++ b/rtl/rim_recon_sub.sv	2026-12-27 05:57:57.017390205 +0000
+@@ -55,13 +55,28 @@
+     r_q <= a_wq + b_wi;
    end
  
--  assign clip_s6 = sub_s6 & (sat6_i | sat6_q);
-+  // An RB whose stored count is below two passes uncancelled.
-+  logic sub_on;
++  // An RB whose stored count is below two passes uncancelled. The count is
++  // taken at S2, where each beat still sees its own RB's word. An SOS that
++  // restarts band RB 0 one to three beats into an RB replaces that word
++  // before the RB's first beat reaches S5, where "held" loads.
++  logic count_ok;
++  logic count_ok_s3;
++  logic sub_next;
 +
-+  assign sub_on  = sub_s6 & (|held[63:57]);
-+  assign clip_s6 = sub_on & (sat6_i | sat6_q);
- 
-   // OUTPUT REGISTER, S7
++  assign count_ok = |current[63:57];
++  assign sub_next = sub_s3 & count_ok_s3;
++
++  always_ff @(posedge clk) begin
++    count_ok_s3 <= count_ok;
++  end
++
    always_ff @(posedge clk) begin
--    m_tdata <= sub_s6 ? out_s6 : x_s6;
-+    m_tdata <= sub_on ? out_s6 : x_s6;
-   end
- 
- endmodule
+     if (rst) begin
+       sub_s4 <= 1'b0;
+       sub_s5 <= 1'b0;
+       sub_s6 <= 1'b0;
+     end else begin
+-      sub_s4 <= sub_s3;
++      sub_s4 <= sub_next;
+       sub_s5 <= sub_s4;
+       sub_s6 <= sub_s5;
+     end
 diff -ruN a/rtl/rim_sts_cdc.sv b/rtl/rim_sts_cdc.sv
 --- a/rtl/rim_sts_cdc.sv	2026-12-23 15:12:41.266558383 +0000
 +++ b/rtl/rim_sts_cdc.sv	2026-12-23 15:41:24.675916530 +0000

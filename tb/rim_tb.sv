@@ -1655,13 +1655,16 @@ module rim_tb;
   // with the SOS of a whole new symbol, at band start 0. Stream p waits p cycles before every such SOS, so
   // the eight streams put the SOS 1 to 8 cycles after the RB's last beat for a cut with no beats of the
   // next RB. The restart opens the next window on its own beat while that RB's update and write-back are
-  // still in flight.
+  // still in flight. In case cutcount the RB after each cut holds a count of 1 while the restart reads a
+  // higher one, so B0 must pass that RB's few beats uncancelled.
   task automatic run_restart_after_rb();
-    string names [3] = '{"cuttrack", "cutacq", "cutwrite"};
-    watchdog_ns = 350000.0;
+    string names [4] = '{"cuttrack", "cutacq", "cutwrite", "cutcount"};
+    watchdog_ns = 450000.0;
     foreach (names[n]) begin
       bit seen [1:8];
       string line;
+      case_t c;
+      bit ok;
       foreach (seen[d]) seen[d] = 1'b0;
       for (int p = 0; p < STREAMS; p++) begin
         sos_gap[p] = p;
@@ -1669,6 +1672,7 @@ module rim_tb;
         restart_rb[p].delete();
         foreach (sym_errors[p][k]) sym_errors[p][k] = 0;
       end
+      load_case(names[n], c, ok);
       run_case(names[n], 0, -1, 1'b0, 8'hFF);
       for (int p = 0; p < STREAMS; p++) begin
         line = "";
@@ -1682,7 +1686,7 @@ module rim_tb;
         if (restart_d[p].size() == 0)
           fail($sformatf("run %s case %s stream %0d: no restart inside a symbol", run_name, names[n], p));
         line = {line, " cycles, mismatches by symbol"};
-        foreach (sym_errors[p][k]) if (k < 8) line = {line, $sformatf(" %0d", sym_errors[p][k])};
+        foreach (sym_errors[p][k]) if (k < c.symbols) line = {line, $sformatf(" %0d", sym_errors[p][k])};
         note($sformatf("case %s stream %0d: restarts after%s", names[n], p, line));
       end
       foreach (seen[d])

@@ -341,8 +341,8 @@ B0 is a metal-only respin. It adds two functions on the spare cells, as
 *Jhumar-RIM specification*, section "B0 hooks", prepares:
 
 - A resource block whose stored update count is below two passes through
-  uncancelled. The count bits sit in "held" at S6, aligned with the subtract
-  enable, in every partition.
+  uncancelled. The OR of the count bits of the store's current word is taken
+  at S2 and registered into the subtract enable, in every partition.
 - A sticky saturation flag, set when any partition's subtractor clips, read
   and cleared through STATUS bit 2 (reserved and read as 0 in A0). The clip
   condition reaches the top through the partitions' spare outputs.

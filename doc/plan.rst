@@ -854,12 +854,16 @@ applies to copies under ``build/b0/``.
 Bypass of young estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A band RB is subtracted only when the update count in its "held" word is 2 or
-more. Otherwise its beats leave unchanged, as outside the band. The
-subtract enable at S6 becomes the A0 enable and the OR of count bits 63:57 of
-"held", which is aligned with every beat of its RB. The correlator, the
-write-back and the tracker see the same values as in A0 (the residual sum
-``P`` still uses the subtracted samples), so counts rise as before.
+A band RB is subtracted only when the update count in its stored word is 2 or
+more. Otherwise its beats leave unchanged, as outside the band. The OR of
+count bits 63:57 of the store's current word is taken at S2 and registered,
+and it gates the subtract enable on its way from S3 to S4, so the enable at S6
+carries it to the output mux and the clip term. At S2 every beat still sees
+its own RB's word. The "held" word loads later, when the RB's first beat is at
+S5, and an SOS that restarts band RB 0 one to three beats into a band RB
+replaces the current word before then. The correlator, the write-back and the
+tracker see the same values as in A0 (the residual sum ``P`` still uses the
+subtracted samples), so counts rise as before.
 
 After a flush or a core reset, an antenna's occasions therefore run as
 follows:
@@ -940,9 +944,9 @@ Spare cells
 Each change must fit in 30 spare cells per level. ``make b0-gates`` maps the
 changed modules onto the spare group's cells alone (NAND2, NOR2, INV, BUF,
 AO22 and the scan flop) from A0's and from B0's RTL and counts the
-difference, or for rim_recon_sub the cone of the new enable, because a
-resynthesis of that module moves its unchanged datapath by more than the
-change.
+difference, or for rim_recon_sub the cones of the count term and of the new
+D input of ``sub_s4`` with the added flop, because a resynthesis of that
+module moves its unchanged datapath by more than the change.
 
 .. list-table::
    :header-rows: 1
@@ -952,9 +956,9 @@ change.
      - Cells
      - Of which flops
    * - ``rim_partition``
-     - (a) enable term in ``rim_recon_sub``
-     - 10 (5 NAND2, 2 NOR2, 3 INV)
-     - 0
+     - (a) count term in ``rim_recon_sub``
+     - 12 (3 NAND2, 4 NOR2, 4 INV, 1 flop)
+     - 1
    * - ``rim_partition``
      - (b) chain flop on ``spare_out[0]``
      - 4 (2 NOR2, 1 INV)
@@ -968,7 +972,7 @@ change.
      - 4 (2 NAND2, 1 NOR2, 1 INV)
      - 0
 
-The partition needs 14 cells and the top 24, against 30 at each level. Each
+The partition needs 16 cells and the top 24, against 30 at each level. Each
 flop of the new crossing bit (sticky, two synchronizer stages, pending and
 mask) comes with an inverter on the scan flop's inverted output, which the
 ECO can take back where a flop feeds logic that accepts either sense. The

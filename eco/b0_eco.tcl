@@ -413,6 +413,23 @@ if {$block eq "rim_partition"} {
     rewire $sub_d $sub_next
     puts "b0: [$sub_s4 getName] takes its D input through the count term"
 
+    # "held" loads on the band enable at S5, as the RTL's does, because the
+    # correlator and the tracker read it for bypassed RBs too. sub_s5 keeps
+    # only its path into sub_s6.
+    set sub_s5_n [register_out u_recon/sub_s5]
+    set band_s5_n [register_out u_frame/band_p\[5\]]
+    set sub_s6_d [driver_of [[[register u_recon/sub_s6] findITerm D] getNet]]
+    set held_loads {}
+    foreach iterm [functional_loads $sub_s5_n] {
+        if {[$iterm getInst] ne $sub_s6_d} {
+            lappend held_loads $iterm
+        }
+    }
+    if {[llength $held_loads] != 1} {
+        error "b0: [llength $held_loads] loads of [$sub_s5_n getName] outside sub_s6's D input, one expected"
+    }
+    puts "b0: [move_loads $held_loads $band_s5_n] load of [$sub_s5_n getName] moved to [$band_s5_n getName]"
+
     # SATURATION FLAG
     # clip_s6 follows sub_s6. The flag flop clears on the partition's reset,
     # as the RTL's does.

@@ -31,9 +31,17 @@ diff -ruN a/rtl/rim_ahb_regs.sv b/rtl/rim_ahb_regs.sv
      if (read_sel[REG_ENABLE]) begin
        ahb_hrdata = ahb_hrdata | {24'd0, stage_enable};
 diff -ruN a/rtl/rim_partition.sv b/rtl/rim_partition.sv
---- a/rtl/rim_partition.sv	2026-12-23 15:12:41.266429586 +0000
-+++ b/rtl/rim_partition.sv	2026-12-23 15:57:43.214827787 +0000
-@@ -294,13 +294,28 @@
+--- a/rtl/rim_partition.sv	2026-12-27 07:56:14.050404890 +0000
++++ b/rtl/rim_partition.sv	2026-12-27 07:56:14.313925526 +0000
+@@ -265,6 +265,7 @@
+     .current  (current),
+     .qpsk_s4  (qpsk_s4),
+     .sub_s3   (band_s3),
++    .band_s5  (band_s5),
+     .first_s5 (first_s5),
+     .x_s5     (x_s5),
+     .out_s6   (out_s6),
+@@ -302,13 +303,28 @@
      .wb_word   (wb_word)
    );
  
@@ -67,16 +75,26 @@ diff -ruN a/rtl/rim_partition.sv b/rtl/rim_partition.sv
  
  endmodule
 diff -ruN a/rtl/rim_recon_sub.sv b/rtl/rim_recon_sub.sv
---- a/rtl/rim_recon_sub.sv	2026-12-27 05:57:40.702082615 +0000
-+++ b/rtl/rim_recon_sub.sv	2026-12-27 05:57:57.017390205 +0000
-@@ -55,13 +55,28 @@
+--- a/rtl/rim_recon_sub.sv	2026-12-27 07:56:14.050540364 +0000
++++ b/rtl/rim_recon_sub.sv	2026-12-27 07:56:14.313492294 +0000
+@@ -9,6 +9,7 @@
+   input  logic [63:0]               current,
+   input  logic [1:0]                qpsk_s4,
+   input  logic                      sub_s3,      // subtract enable formed at S3
++  input  logic                      band_s5,
+   input  logic                      first_s5,
+   input  logic [31:0]               x_s5,
+   output logic [31:0]               out_s6,      // subtracted sample
+@@ -55,13 +56,30 @@
      r_q <= a_wq + b_wi;
    end
  
 +  // An RB whose stored count is below two passes uncancelled. The count is
 +  // taken at S2, where each beat still sees its own RB's word. An SOS that
 +  // restarts band RB 0 one to three beats into an RB replaces that word
-+  // before the RB's first beat reaches S5, where "held" loads.
++  // before the RB's first beat reaches S5, where "held" loads. "held" loads
++  // on the band enable, because the correlator and the tracker read it for
++  // bypassed RBs as well.
 +  logic count_ok;
 +  logic count_ok_s3;
 +  logic sub_next;
@@ -99,6 +117,15 @@ diff -ruN a/rtl/rim_recon_sub.sv b/rtl/rim_recon_sub.sv
        sub_s5 <= sub_s4;
        sub_s6 <= sub_s5;
      end
+@@ -84,7 +102,7 @@
+     sat6_i        <= sat_i;
+     sat6_q        <= sat_q;
+     x_s6          <= x_s5;
+-    if (sub_s5 & first_s5) begin
++    if (band_s5 & first_s5) begin
+       held <= current;
+     end
+   end
 diff -ruN a/rtl/rim_sts_cdc.sv b/rtl/rim_sts_cdc.sv
 --- a/rtl/rim_sts_cdc.sv	2026-12-23 15:12:41.266558383 +0000
 +++ b/rtl/rim_sts_cdc.sv	2026-12-23 15:41:24.675916530 +0000

@@ -387,19 +387,6 @@ No check misses on the R16, R17 and R18 databases, so ``signoff/pending`` has be
      - 30 of 30, 18 of 20 in control (passes, R22)
      - Change no port (verification plan, section "Mutants"), and the
        command does not prove them equivalent
-   * - partition
-     - Hold at estimate macro 2's data pins on the mended RTL
-     - -3.7 ps at FF, three endpoints (R25); setup +10.2 ps, static IR
-       drop 0.45% (R24: 0.44%, since ``6cec11a``), every other check passes
-     - The hold chains of the macro's data and address pins change by a few
-       picoseconds each time the ECO routes the nets beside them again
-       (-6.5, -0.6 and -3.7 ps at the ends of R25's rounds)
-   * - partition B0
-     - Hold at the scan input that ``sub_s6`` drives
-     - -5.1 ps at FF (R24); +9.1 ps in the views' STA with ``7fee51e``
-       (R26), not through sign-off
-     - B0 moves the net's functional loads to the new enable, and its driver
-       then switches 24.5 ps sooner; the scan load now takes a spare buffer
    * - top
      - Hold through the partitions' outputs at sign-off
      - The main views' clock-to-output, derated early, is up to 29 ps later
@@ -410,7 +397,9 @@ No check misses on the R16, R17 and R18 databases, so ``signoff/pending`` has be
      - B0 on a top of release 1.1's flow
      - R20's B0 failed sign-off on slew, 0.3644 ns at SS against 0.32 at a
        synchronizer D pin; routed with ``b814b85`` outside ``make``, 52.0 ps
-       there and no slew violation at SS (R20), not signed off
+       there and no slew violation at SS (R20), not signed off. R30's B0 on
+       the mended RTL took 26 spare cells (5 flops), one of them such a
+       buffer, and was stopped in its detailed route
      - A spare inverter drove a D pin 160 um away; new B0 nets over 120 um
        now get a spare buffer
    * - top
@@ -419,5 +408,6 @@ No check misses on the R16, R17 and R18 databases, so ``signoff/pending`` has be
        gate enable; +3.1 ps at sign-off (R21)
      - The ECO stopped with +6.1 ps on that path in its own timing, which
        differs from flat timing by 7.1 ps there; since ``7f0b23a`` its last
-       round adds 10 ps of setup margin on the top's own paths, not yet run
-       on a top
+       round adds 10 ps of setup margin on the top's own paths, which R30's
+       top ran with (+16.1 ps with the margins), and flat timing has not
+       run on R30

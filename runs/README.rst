@@ -808,6 +808,41 @@ not measured before those stages, and the table says so.
      - DRC passes; LVS passes
      - 6,308.5
      - ``r29_make_signoff.rst``
+   * - R30
+     - partition
+     - R29's partition signed off again in a second clone on ``fbc787d``
+       with case ``cutcount`` in the bench and ``--record``: SIGNOFF PASS,
+       28 checks (``record`` writes the figures)
+     - +10.2
+     - 0
+     - +6.0 (FF)
+     - 0
+     - DRC passes; LVS passes
+     - 6,308.5
+     - ``r29_make_signoff.rst``
+   * - R30
+     - top
+     - R29's top from its detailed route on ``fbc787d`` (R29 stopped 7
+       minutes into it), three ECO rounds, views and GDS; sign-off with
+``--record``: SIGNOFF PASS, 29 checks; IR drop 0.79% and 1.00%
+     - +37.7
+     - 
+     - +9.7 (FF)
+     - 0
+     - DRC passes; LVS passes
+     - 2,423.7
+     - ``r29_make_signoff.rst``
+   * - R30
+     - partition B0
+     - the bypass count mend (``fbc787d``) on R29's A0: 15 spare cells (2
+       flops); sign-off with ``--record``: SIGNOFF PASS, 29 checks
+     - +10.2
+     - 
+     - +6.0 (FF)
+     - 0
+     - DRC passes; LVS passes
+     - 6,308.5
+     - ``r29_make_signoff.rst``
 
 ``make ci`` on a clean clone of commit ``0f3d044`` (2026-12-22,
 16:56 to 17:16 UTC, 19.5 minutes) reproduced R5 and R6b exactly: partition
@@ -898,3 +933,6 @@ UTC, 27.6 minutes at ``nice`` 19, beside R24) and ``725d673`` (2026-12-27,
 02:15 to 02:54 UTC, 39.0 minutes at ``nice`` 19, beside R25's sign-off run
 and R27) passed, rc 0. The later commits change documents and run records
 only.
+
+``.ci/run`` on a clean clone of ``ad2a1c5`` (2026-12-27, 04:37 to 05:13
+UTC, 35.4 minutes at ``nice`` 19, beside R29's partition ECO) passed, rc 0.

@@ -5,8 +5,8 @@ R29 is ``make signoff`` on ``ad2a1c5`` in a clean clone beside the
 specification's locked limits, 12 threads, started 04:37 UTC on
 2026-12-27. Its build folder took R24's partition stages up to its routed
 database (``9_route``), whose hashed inputs are the same, R24's ``kit``
-folder and the top's synthesis; every later stage ran anew. A stop script
-of ours, meant to halt the run before its top sign-off, matched the make's
+folder and the top's synthesis; every later stage ran anew. A stop script,
+meant to halt the run before its top sign-off, matched the make's
 own command line and stopped R29 at 06:01 UTC, 7 minutes into the top's
 detailed route. R30 continues in a second clean clone (``a01185d``, then
 ``fbc787d`` and later documents) whose build folder took R29's databases:
@@ -154,8 +154,8 @@ equivalence and the bench (15 of 15 items, ``cutcount`` included).
 The top's B0 ECO on R30's top (``r30_top_b0_eco.txt``) took 26 spare cells,
 5 of them flops, one a spare buffer on a synchronizer net of 159.4 um, and
 rewired 61 nets. Its detailed route ended at 09:27 UTC. Its views and GDS
-were being written when the session's runs were stopped, and its sign-off
-was not run.
+were being written when the runs were stopped at 09:40 UTC, and its
+sign-off was not run.
 
 Not done
 --------

@@ -293,7 +293,9 @@ module rim_delay_track
   // STORED POWER
   // CI^2 + CQ^2 of the word in "held", one 16 x 9 product per cycle. The word
   // is loaded at least 11 cycles before loop edge 9 needs the sum, and the
-  // next RB's word cannot change the sum before edge 10.
+  // next RB's word cannot change the sum before edge 10. Each load starts the
+  // four steps again: a restart at band start 0 loads RB 0's word 1 to 11
+  // cycles after the cut RB's, and the cut RB's steps must not run on into it.
   logic [4:1]         power_step;
   logic signed [15:0] power_a;
   logic signed [8:0]  power_b;
@@ -322,7 +324,7 @@ module rim_delay_track
       power_a_valid <= 1'b0;
       power_p_valid <= 1'b0;
     end else begin
-      power_step    <= {power_step[3:1], held_new};
+      power_step    <= held_new ? 4'b0001 : {power_step[3:1], 1'b0};
       power_a_valid <= |power_step;
       power_p_valid <= power_a_valid;
     end

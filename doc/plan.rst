@@ -253,8 +253,7 @@ Band-relative RB ``r`` (0 to ``NUM_RB`` - 1) of antenna ``n`` lives in macro
   from "held", because "current" moves on to the next RB before the loop
   reaches it.
 - "held". When the RB's first beat enters S6, "current" is copied into "held",
-  which stays aligned with the RB's beats at the subtract stage. Its count
-  bits sit there for the bypass of the next stepping.
+  which stays aligned with the RB's beats at the subtract stage.
 - Write. When the RB's last beat leaves S6, "held" starts the write-back. The
   new word is written 12 cycles after the RB's last beat was at S0, carrying
   its own antenna and address. A read wins a cycle that both want and the
@@ -421,10 +420,10 @@ B0 hooks
 ~~~~~~~~
 
 The next stepping adds a bypass for RBs whose stored count is below two, and a
-sticky saturation flag. A0 keeps for them the count bits in "held", aligned
-with the subtract enable at S6, the clip condition at S6, four spare inputs
-(tied low at the top) and four spare outputs (driven low) on every partition,
-and a reserved STATUS bit.
+sticky saturation flag. A0 keeps for them the count bits of "current" at S2,
+the subtract enable on its way from S3 to S4, which B0 gates, the clip
+condition at S6, four spare inputs (tied low at the top) and four spare
+outputs (driven low) on every partition, and a reserved STATUS bit.
 
 Top
 ---

@@ -72,13 +72,13 @@ foreach clock $clocks {
 }
 
 if {$level eq "rim_partition"} {
-    # COUNT BITS AND CLIP CONDITION
-    for {set bit 56} {$bit < 64} {incr bit} {
-        if {![llength [find_insts "u_recon/held\\\[$bit\\\]"]]} {
-            lappend faults "count bit held\[$bit\] has no register"
+    # COUNT BITS, SUBTRACT ENABLE AND CLIP CONDITION
+    for {set bit 57} {$bit < 64} {incr bit} {
+        if {![llength [find_insts "u_store/current\\\[$bit\\\]"]]} {
+            lappend faults "count bit current\[$bit\] has no register"
         }
     }
-    foreach name {u_recon/sat6_i u_recon/sat6_q} {
+    foreach name {u_recon/sub_s4 u_recon/sat6_i u_recon/sat6_q} {
         if {![llength [find_insts $name]]} {
             lappend faults "$name has no register"
         }

@@ -74,6 +74,8 @@ class Case:
     cuts: tuple = ()
     early_tlasts: tuple = ()
     loops: tuple = ()
+    rb0_levels: tuple = ()
+    stream: int = 0          # the entry of rb0_levels that the stimulus takes
     burst_symbols: tuple = ()
     burst_beats: int = 24
     threshold_rbs: tuple = ()
@@ -112,6 +114,9 @@ def channel_pattern(case, rng, channel):
         rb = np.arange(rim.RBS)
         angle = np.pi / 2 * (rb % 4) + rng.uniform(-0.08, 0.08, size=(channel.shape[0], rim.RBS))
         return np.exp(1j * angle)
+    if case.pattern == "flat":
+        # Every RB between 0.8 and 1.2 of the amplitude, with the phase of the multipath channel
+        return np.exp(1j * np.angle(channel)) * rng.uniform(0.8, 1.2, size=channel.shape)
     if case.threshold_rbs:
         # The RB after each threshold RB carries no interference, so only the pair before it can qualify
         start = rim.applied_band_start(case.config.band)
@@ -140,6 +145,10 @@ def stimulus(case, turns=None):
     rng = np.random.default_rng(case.seed)
     antennas = case.config.antennas + 1
     channel = channel_pattern(case, rng, multipath_channel(rng, antennas, case.spread))
+    if case.rb0_levels:
+        # Antenna 0's band RB 0 is real, at its stream's multiple of the uplink's rms
+        channel[0, rim.applied_band_start(case.config.band)] = \
+            case.rb0_levels[case.stream] * 10 ** (case.data_db / 20)
     subcarrier = np.arange(rim.SUBCARRIERS)
     data_level = case.amplitude * 10 ** (case.data_db / 20)
     noise_level = case.amplitude * 10 ** (case.noise_db / 20)
@@ -276,8 +285,15 @@ def lowest_enabled(enable):
 
 
 def run_case(case, verbose=True, turns=None):
+    if case.rb0_levels:
+        return run_streams(case, verbose)
+    return run_stream(case, verbose, turns)
+
+
+def run_stream(case, verbose=True, turns=None, partition=None):
     stimulus_symbols = stimulus(case, turns)
-    partition = rim.Partition()
+    if partition is None:
+        partition = rim.Partition()
     inputs = []
     outputs = []
     occasions = []
@@ -313,7 +329,8 @@ def run_case(case, verbose=True, turns=None):
         if early_tlast(case, k):
             whole = antenna_symbols[:len(lengths) - 1]
             first = 0
-        if restart_cut(case, k):
+        # The cut RB of cutpower holds count 1 and has no pair, because that case tests the restart's own RB 0
+        if restart_cut(case, k) and not case.rb0_levels:
             check_cut(case, k, records, context)
         if verbose and lengths:
             print(format_cut(case, k, records))
@@ -478,6 +495,94 @@ def format_pull_in(name, record, true_slope):
             f" saved mean {slope_to_ns((record.saved_slope - true_slope) & rim.PHASE_MASK):.1f}")
 
 
+# POWER TEST AFTER A RESTART
+# An SOS one beat into a band RB, at band start 0, loads "held" with RB 0's word in the cycle after the
+# cut RB's. A tracker whose four power steps ran on from the cut RB's would give RB 0 the old sum
+# 2 CI (CI >>> 8) 256 + CQ^2. A case with rb0_levels gives each stream its own level of antenna 0's band
+# RB 0, and every stream must put 128 R at or above the true sum and below the old one.
+
+def old_power_sum(ci, cq):
+    return 2 * ci * (ci >> 8) * 256 + cq * cq
+
+
+class RestartProbe(rim.Partition):
+    # Keeps the word and the pair error of band RB 0 after such a restart, and with old_power gives that
+    # RB's tracking test the old tracker's sum
+    def __init__(self, old_power=False):
+        self.old_power = old_power
+        self.restarts = []
+        self.pending = False
+        super().__init__()
+
+    def beat(self, data, last, user, context):
+        if user & 1:
+            self.pending = (self.state == rim.IN_SYMBOL and self.cancel and self.band_first == 0
+                            and 0 < self.subcarrier <= self.band_end
+                            and self.subcarrier % rim.RB_SIZE == 1)
+        return super().beat(data, last, user, context)
+
+    def _close_rb(self, rb):
+        if not self.pending or self.in_acquisition or self.antenna != 0:
+            super()._close_rb(rb)
+        elif rb == 0:
+            true_power = rim.stored_power
+            if self.old_power:
+                rim.stored_power = old_power_sum
+            try:
+                super()._close_rb(rb)
+            finally:
+                rim.stored_power = true_power
+            self.restarts.append({"word": self.current, "qualified": self.qualified[-1]})
+        else:
+            super()._close_rb(rb)
+            self.restarts[-1]["error"] = self.errors[-1]
+            self.pending = False
+
+
+def restart_figures(case, stream, probe):
+    if len(probe.restarts) != len(case.cuts):
+        raise ValueError(f"{case.name} stream {stream}: {len(probe.restarts)} tracking restarts one beat into"
+                         f" a band RB, expected {len(case.cuts)}")
+    ci, cq, residual, count = probe.restarts[0]["word"]
+    return {"count": count, "true": rim.stored_power(ci, cq), "limit": 128 * residual,
+            "old": old_power_sum(ci, cq)}
+
+
+def run_streams(case, verbose=True):
+    # Stream p takes rb0_levels[p], and the case files hold the beats of streams 0 to 7 one after the other.
+    # The model is run again with the old sum in RB 0's test, which must change the outputs of every stream.
+    inputs = []
+    outputs = []
+    first = None
+    for stream, level in enumerate(case.rb0_levels):
+        variant = replace(case, stream=stream)
+        probe = RestartProbe()
+        result = run_stream(variant, verbose and stream == 0, partition=probe)
+        old = RestartProbe(old_power=True)
+        _, old_outputs, _, _ = run_stream(variant, False, partition=old)
+        figures = restart_figures(variant, stream, probe)
+        error = old.restarts[0].get("error")
+        changed = [n for n, (a, b) in enumerate(zip(result[1], old_outputs)) if a != b]
+        starts = np.cumsum([symbol_beats(case, k) for k in range(case.symbols)])
+        symbol = int(np.searchsorted(starts, changed[0], side="right")) if changed else None
+        sensitive = figures["count"] >= 1 and figures["true"] <= figures["limit"] < figures["old"]
+        print(f"{case.name:9s} stream {stream} RB 0 at {level:.2f} of the uplink, count {figures['count']}:"
+              f" CI^2 + CQ^2 {figures['true']}, 128 R {figures['limit']}, old sum {figures['old']},"
+              f" pair (0, 1) error with the old sum {error}, {len(changed)} output beats changed from"
+              f" symbol {symbol} on")
+        if not sensitive:
+            raise ValueError(f"{case.name} stream {stream}: 128 R does not lie between the true and the old sum")
+        if probe.restarts[0]["qualified"] or not old.restarts[0]["qualified"] or error is None:
+            raise ValueError(f"{case.name} stream {stream}: the old sum does not add pair (0, 1)")
+        if not changed:
+            raise ValueError(f"{case.name} stream {stream}: the old sum changes no output")
+        inputs += result[0]
+        outputs += result[1]
+        if first is None:
+            first = result
+    return inputs, outputs, first[2], first[3]
+
+
 def summary(case, occasions):
     last_symbol = case.symbols - 1
     final = [o for o in occasions if o["symbol"] == last_symbol]
@@ -563,6 +668,10 @@ def cases():
         Case("trackgap177", base_config(band=177, antennas=1, smooth=2, scramble=1732, symlen=6560,
                                         delay=delay_to_slope(0.8e-6)),
              symbols=8, true_delay=0.85e-6, seed=171, loops=(0x00010502, 0x00000502) * 4),
+        Case("cutpower", base_config(band=0, antennas=1, smooth=2, scramble=1618, symlen=6900,
+                                     delay=delay_to_slope(0.8e-6)),
+             symbols=5, true_delay=0.85e-6, seed=191, amplitude=7500.0, data_db=-12.9, pattern="flat",
+             cuts=((2, 0, 10, 1),), rb0_levels=(0.76, 0.81, 0.86, 0.91, 0.96, 1.01, 1.06, 1.11)),
     ]
 
 
@@ -594,6 +703,9 @@ def write_case(case, inputs, outputs, directory):
         files.append(("user", symbol_flags(case)))
     if case.loops:
         files.append(("loop", case.loops))
+    if case.rb0_levels:
+        streams = len(case.rb0_levels)
+        files.append(("stream", [n * len(inputs) // streams for n in range(streams)]))
     for suffix, words in files:
         path = directory / f"{case.name}.{suffix}.hex"
         path.write_text("".join(f"{int(word) & 0xFFFFFFFF:08x}\n" for word in words))

@@ -182,6 +182,7 @@ module rim_tb;
     int    first_air;   // air symbol of case symbol 0, counted from the frame strobe
     bit    framed;      // tuser and tlast of every beat come from NAME.user.hex
     bit    looped;      // NAME.loop.hex gives the LOOP word of every symbol
+    bit    own_streams; // NAME.stream.hex gives every stream beats of its own
     int    beats_per_symbol;
     int    total;
   } case_t;
@@ -194,6 +195,8 @@ module rim_tb;
   int          sym_start [0:MAX_SYMBOLS];
   string       loaded_case = "";
   logic [32:0] loop_mem [0:MAX_SYMBOLS];    // LOOP a symbol
+  logic [32:0] stream_mem [0:STREAMS];      // first line of each stream's beats
+  int          stream_line [STREAMS];
 
   // STREAM BEATS
   typedef struct {
@@ -800,6 +803,7 @@ module rim_tb;
     c.first_air = cfg_mem[17][32] ? 0 : int'(cfg_mem[17][31:0]);
     c.framed    = file_exists({base, ".user.hex"});
     c.looped    = file_exists({base, ".loop.hex"});
+    c.own_streams = file_exists({base, ".stream.hex"});
     c.beats_per_symbol = (c.antennas + 1) * SC_PER_ANT;
     c.total = c.symbols * c.beats_per_symbol;
     if (c.antennas > 7 || c.symbols < 1 || c.symbols > MAX_SYMBOLS || 2 * c.total > MAX_BEATS - 1 ||
@@ -845,24 +849,53 @@ module rim_tb;
     end
     c.total = sym_start[c.symbols];
 
+    // STREAMS OF THEIR OWN
+    // Stream p's beats follow those of stream p - 1 in NAME.in.hex and NAME.out.hex, and all streams share
+    // the framing of NAME.user.hex.
+    foreach (stream_line[p]) stream_line[p] = 0;
+    if (c.own_streams) begin
+      foreach (stream_mem[i]) stream_mem[i] = 33'h1_0000_0000;
+      $readmemh({base, ".stream.hex"}, stream_mem);
+      for (int p = 0; p < STREAMS; p++) begin
+        if (stream_mem[p][32] || stream_mem[p][31:0] != p * c.total) begin
+          fail($sformatf("run %s case %s: NAME.stream.hex does not start stream %0d on line %0d", run_name, name, p,
+                         p * c.total));
+          return;
+        end
+        stream_line[p] = p * c.total;
+      end
+      if (!stream_mem[STREAMS][32] || case_lines(c) >= MAX_BEATS) begin
+        fail($sformatf("run %s case %s: NAME.stream.hex holds more than %0d words or the beats exceed the bench",
+                       run_name, name, STREAMS));
+        return;
+      end
+    end
+
     // Marks on the last expected line and the one after it show a short or long file. Clearing the whole
     // memory instead took about 0.1 s of run time for every case loaded.
     if (loaded_case != name) begin
-      in_mem[c.total - 1] = 33'h1_0000_0000;
-      in_mem[c.total] = 33'h1_0000_0000;
-      out_mem[c.total - 1] = 33'h1_0000_0000;
-      out_mem[c.total] = 33'h1_0000_0000;
+      in_mem[case_lines(c) - 1] = 33'h1_0000_0000;
+      in_mem[case_lines(c)] = 33'h1_0000_0000;
+      out_mem[case_lines(c) - 1] = 33'h1_0000_0000;
+      out_mem[case_lines(c)] = 33'h1_0000_0000;
       $readmemh({base, ".in.hex"}, in_mem);
       $readmemh({base, ".out.hex"}, out_mem);
       loaded_case = name;
     end
-    if (in_mem[c.total - 1][32] || !in_mem[c.total][32] || out_mem[c.total - 1][32] || !out_mem[c.total][32]) begin
-      fail($sformatf("run %s case %s: stimulus or expected file does not hold %0d beats", run_name, name, c.total));
+    if (in_mem[case_lines(c) - 1][32] || !in_mem[case_lines(c)][32] || out_mem[case_lines(c) - 1][32] ||
+        !out_mem[case_lines(c)][32]) begin
+      fail($sformatf("run %s case %s: stimulus or expected file does not hold %0d beats", run_name, name,
+                     case_lines(c)));
       loaded_case = "";
       return;
     end
     ok = 1'b1;
   endtask
+
+  // Lines of NAME.in.hex and NAME.out.hex
+  function automatic int case_lines(case_t c);
+    return c.own_streams ? STREAMS * c.total : c.total;
+  endfunction
 
   // 0 compares with the input, 1 with the expected file, 2 leaves the data unchecked
   function automatic int want_mode(case_t c, int p, int k);
@@ -945,16 +978,16 @@ module rim_tb;
       for (int i = 0; i < beats; i++) begin
         int idx = sym_start[k] + i;
         int rb = (i % SC_PER_ANT) / 12 - start;
-        b.data = in_mem[idx][31:0];
         b.last = c.framed ? user_mem[idx][5] : (i % SC_PER_ANT) == SC_PER_ANT - 1;
         b.user = c.framed ? user_mem[idx][4:0] : {4'((c.first_air + k) % SLOT_SYMBOLS), i == 0};
         b.opens = i == 0;
         b.closes = i == beats - 1;
         b.not_before = (i != 0) ? 0 : (start_override >= 0 ? start_override : t0 + longint'(k + 1) * c.symlen + case_lead(c));
-        b.index = idx;
         b.symbol = k;
         for (int p = 0; p < STREAMS; p++) begin
-          b.want = (mode[p] == 1) ? out_mem[idx][31:0] : in_mem[idx][31:0];
+          b.index = stream_line[p] + idx;
+          b.data = in_mem[b.index][31:0];
+          b.want = (mode[p] == 1) ? out_mem[b.index][31:0] : in_mem[b.index][31:0];
           b.check = mode[p] != 2;
           b.gap = 0;
           if (budget[p] > 0 && ($urandom % 29) == 0) begin
@@ -1652,34 +1685,40 @@ module rim_tb;
 
   // RESTART RIGHT AFTER A BAND RB
   // Each case cuts an antenna-symbol after the last beat of a band RB, or a few beats into the next RB,
-  // with the SOS of a whole new symbol, at band start 0. Stream p waits p cycles before every such SOS, so
-  // the eight streams put the SOS 1 to 8 cycles after the RB's last beat for a cut with no beats of the
-  // next RB. The restart opens the next window on its own beat while that RB's update and write-back are
-  // still in flight. In case cutcount the RB after each cut holds a count of 1 while the restart reads a
-  // higher one, so B0 must pass that RB's few beats uncancelled.
+  // with the SOS of a whole new symbol, at band start 0. Where every stream takes the same beats, stream p
+  // waits p cycles before every such SOS, so the eight streams put the SOS 1 to 8 cycles after the RB's
+  // last beat for a cut with no beats of the next RB. The restart opens the next window on its own beat
+  // while that RB's update and write-back are still in flight. In case cutcount the RB after each cut
+  // holds a count of 1 while the restart reads a higher one, so B0 must pass that RB's few beats
+  // uncancelled. Case cutpower gives each stream its own level of antenna 0's band RB 0 and cuts one beat
+  // into band RB 11. Its SOS must come in the very next cycle on every stream, because only then does
+  // "held" load RB 0's word one cycle after the cut RB's.
   task automatic run_restart_after_rb();
-    string names [4] = '{"cuttrack", "cutacq", "cutwrite", "cutcount"};
-    watchdog_ns = 450000.0;
+    string names [5] = '{"cuttrack", "cutacq", "cutwrite", "cutcount", "cutpower"};
+    watchdog_ns = 520000.0;
     foreach (names[n]) begin
       bit seen [1:8];
       string line;
       case_t c;
       bit ok;
+      load_case(names[n], c, ok);
       foreach (seen[d]) seen[d] = 1'b0;
       for (int p = 0; p < STREAMS; p++) begin
-        sos_gap[p] = p;
+        sos_gap[p] = c.own_streams ? 0 : p;
         restart_d[p].delete();
         restart_rb[p].delete();
         foreach (sym_errors[p][k]) sym_errors[p][k] = 0;
       end
-      load_case(names[n], c, ok);
       run_case(names[n], 0, -1, 1'b0, 8'hFF);
       for (int p = 0; p < STREAMS; p++) begin
         line = "";
         foreach (restart_d[p][i]) begin
           line = {line, $sformatf(" RB %0d at %0d", restart_rb[p][i], restart_d[p][i])};
           if (restart_d[p][i] >= 1 && restart_d[p][i] <= 8) seen[restart_d[p][i]] = 1'b1;
-          if (i >= restart_d[0].size() || restart_d[p][i] != restart_d[0][i] + p)
+          if (c.own_streams && restart_d[p][i] != 2)
+            fail($sformatf("run %s case %s stream %0d: restart %0d came %0d cycles after band RB %0d, expected 2",
+                           run_name, names[n], p, i, restart_d[p][i], restart_rb[p][i]));
+          if (!c.own_streams && (i >= restart_d[0].size() || restart_d[p][i] != restart_d[0][i] + p))
             fail($sformatf("run %s case %s stream %0d: restart %0d came %0d cycles after band RB %0d, %0d more than on stream 0",
                            run_name, names[n], p, i, restart_d[p][i], restart_rb[p][i], p));
         end
@@ -1690,7 +1729,8 @@ module rim_tb;
         note($sformatf("case %s stream %0d: restarts after%s", names[n], p, line));
       end
       foreach (seen[d])
-        if (!seen[d]) fail($sformatf("run %s case %s: no restart %0d cycles after a band RB", run_name, names[n], d));
+        if (!seen[d] && !c.own_streams)
+          fail($sformatf("run %s case %s: no restart %0d cycles after a band RB", run_name, names[n], d));
       expect_events(8'h00, 8'hFF, $sformatf("events after case %s", names[n]));
       clear_events(32'h00FF_0000, $sformatf("events of case %s", names[n]));
     end

@@ -8,6 +8,11 @@
 # round is allowed.
 set eco_rounds 3
 
+# The setup repair keeps every buffer. In R31's first round a buffer removal
+# made the incremental global route merge two nets' routes, which stopped the
+# session with GRT-0703 (no segment at a pin's position).
+set setup_repair_args {-skip_buffer_removal}
+
 # Registers that capture a path with less than 10 ps of setup slack may take
 # one delay buffer on their clock (flow/eco_common.tcl): the 20 worst
 # endpoints, where the register's own paths keep 30 ps of setup and its

@@ -93,10 +93,13 @@ proc add_view_margin {} {
 # USEFUL SKEW
 # A register that captures a path with less setup slack than slack_limit
 # takes its clock one delay buffer later, where the paths that it launches and
-# the hold of its inputs leave room. A
-# long path from a late leaf into an early one is not mended by sizing: on
-# R22's partition u_frame/cnt_brb[1] (clock 272.3 ps at SS) into
-# u_track/t_rise[2] (208.5 ps) stayed 5.4 ps short after two rounds.
+# the hold of its data inputs leave room. A long path from a late leaf into an
+# early one is not mended by sizing: on R22's partition u_frame/cnt_brb[1]
+# (clock 272.3 ps at SS) into u_track/t_rise[2] (208.5 ps) stayed 5.4 ps
+# short after two rounds. A scan input's hold is left to the hold repair that
+# follows, which buffers the chain. On R31's partition the step passed over
+# u_track/e_q[19], the worst endpoint at -27.1 ps after round 1's repair, for
+# 10.6 ps of hold on its SI pin, with 68.2 ps on D.
 proc useful_skew {delay_cell endpoints slack_limit launch_room hold_room} {
     # The path ends are read first, because a later query reuses their storage.
     set ends {}
@@ -126,7 +129,7 @@ proc useful_skew {delay_cell endpoints slack_limit launch_room hold_room} {
             set lib_name [get_property $pin lib_pin_name]
             if {$lib_name eq "CLK"} {
                 set clock_pin $pin
-            } elseif {$lib_name in {D SI}} {
+            } elseif {$lib_name eq "D"} {
                 lappend inputs $pin
             }
         }

@@ -15,7 +15,7 @@ set setup_repair_args {-skip_buffer_removal}
 
 # Registers that capture a path with less than 10 ps of setup slack may take
 # one delay buffer on their clock (flow/eco_common.tcl): the 20 worst
-# endpoints, where the register's own paths keep 30 ps of setup and its
+# endpoints, where the register's own paths keep 30 ps of setup and its data
 # inputs 12 ps of hold, about 5 ps more than a buffer delays them at FF.
 set eco_useful_skew {20 10 30 12}
 

@@ -85,7 +85,7 @@ $(eval $(call stage,9_route,8_grt.odb,detail_route))
 # The ECO's sessions run one after another from flow/eco.sh
 ECO_DRIVER = BLOCK=$(BLOCK) BUILD_DIR=$(BUILD) KIT_LIB_DIR=$(abspath $(KIT)/lib) \
              PARTITION_VIEW_DIR=$(abspath $(PART)/$(PARTITION_VIEWS)) THREADS=$(THREADS) flow/eco.sh
-$(eval $(call stage,10_eco,9_route.odb,eco,flow/eco.sh flow/extract.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_finish.tcl flow/eco_trim.tcl,$(ECO_DRIVER)))
+$(eval $(call stage,10_eco,9_route.odb,eco,flow/eco.sh flow/extract.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_finish.tcl flow/eco_trim.tcl flow/rail_ends.tcl flow/clock_spacing.tcl,$(ECO_DRIVER)))
 
 cts:   $(BUILD)/7_cts.odb
 grt:   $(BUILD)/8_grt.odb

@@ -63,6 +63,12 @@ if {[info exists eco_hold_at_macro_pins]} {
 if {[info exists eco_useful_skew]} {
     useful_skew BUFx2_ASAP7_75t_$vt_tag([lindex $vt_list 0]) {*}$eco_useful_skew
 }
+if {[info exists eco_clock_buffer_spacing]} {
+    source $flow_dir/rail_ends.tcl
+    source $flow_dir/clock_spacing.tcl
+    set clock_buffer BUFx12f_ASAP7_75t_$vt_tag([lindex $vt_list 0])
+    puts "clock buffers apart: [clock_buffers_apart $clock_buffer {*}$eco_clock_buffer_spacing] moved"
+}
 
 # The slew margin covers the nets that the resizer can only estimate until they
 # are routed again: 9 pins in u_recon ended at 0.3285 ns against 0.32 at FF (R12).
@@ -118,6 +124,10 @@ foreach inst [$db_block getInsts] {
     }
 }
 detailed_placement
+if {[info exists eco_clock_buffer_spacing]} {
+    set sharing [clock_buffers_sharing $clock_buffer [lindex $eco_clock_buffer_spacing 0]]
+    puts "clock buffers apart: [llength $sharing] pairs still share a via stack after legalisation: $sharing"
+}
 foreach inst [$db_block getInsts] {
     set name [$inst getName]
     if {![dict exists $before_insts $name]} continue

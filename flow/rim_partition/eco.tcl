@@ -19,6 +19,12 @@ set setup_repair_args {-skip_buffer_removal}
 # inputs 12 ps of hold, about 5 ps more than a buffer delays them at FF.
 set eco_useful_skew {20 10 30 12}
 
+# Clock buffers closer than one M5 strap pitch on a rail move apart, to the
+# nearest via stack that no other clock buffer is within a pitch of, at most
+# 6 um away (flow/clock_spacing.tcl). Two of them on one VSS stack gave R31's
+# partition 0.521% of static IR drop against 0.5%.
+set eco_clock_buffer_spacing {2.976 6.0}
+
 # Hold buffers whose loads are all macro pins go beside those pins
 # (flow/eco_common.tcl).
 set eco_hold_at_macro_pins 1

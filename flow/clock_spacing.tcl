@@ -1,0 +1,138 @@
+# CLOCK BUFFERS SHARING A VIA STACK
+# A clock buffer draws the most current of any cell, and its rail takes it
+# from the via stacks on either side. Two clock buffers whose centres lie
+# closer than one strap pitch along the same rail share a stack. On R31's
+# partition clkbuf_3_1_0_clk_regs and clkbuf_leaf_86_clk_regs stood 1.8 um
+# apart on one VSS rail, on either side of its stack at x = 56.15 um, and gave
+# the level's worst static IR drop, 0.521% against 0.5%, where the next
+# clock buffer had 0.40%.
+#
+# clock_buffers_apart finds each such pair and moves one of the two along its
+# row with its centre under the nearest via stack of either of its rails that
+# lies at least a pitch from every other clock buffer on both rails, choosing
+# the buffer with the shorter move. The legalizer then settles it. Needs
+# rail_net_shapes (flow/rail_ends.tcl).
+
+proc clock_rails {master_name} {
+    # For every clock buffer the rails it touches, as keys {net y0 x0}, the
+    # buffers on each rail and the via x positions on each rail.
+    set block [ord::get_db_block]
+    set rails_of {}
+    set centre {}
+    set members {}
+    set stacks {}
+    foreach name {VDD VSS} {
+        lassign [rail_net_shapes [$block findNet $name]] rails vias
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne $master_name} continue
+            set box [$inst getBBox]
+            set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+            dict set centre $inst $cx
+            foreach y [list [$box yMin] [$box yMax]] {
+                foreach rail $rails {
+                    lassign $rail x0 y0 x1 y1
+                    if {$y < $y0 || $y > $y1 || $cx < $x0 || $cx > $x1} continue
+                    set key [list $name $y0 $x0]
+                    dict lappend rails_of $inst $key
+                    dict lappend members $key $inst
+                    if {![dict exists $stacks $key]} {
+                        set on_rail {}
+                        foreach via $vias {
+                            lassign $via vx vy
+                            if {$vy >= $y0 && $vy <= $y1 && $vx >= $x0 && $vx <= $x1} {
+                                lappend on_rail $vx
+                            }
+                        }
+                        dict set stacks $key [lsort -integer $on_rail]
+                    }
+                    break
+                }
+            }
+        }
+    }
+    return [list $rails_of $centre $members $stacks]
+}
+
+proc clock_pairs {centre members pitch} {
+    # Pairs of clock buffers closer than a pitch on one rail, as {a b net}.
+    set pairs {}
+    dict for {key list} $members {
+        set list [lsort -unique $list]
+        foreach a $list {
+            foreach b $list {
+                if {[string compare [$a getName] [$b getName]] >= 0} continue
+                if {abs([dict get $centre $a] - [dict get $centre $b]) < $pitch} {
+                    lappend pairs [list $a $b [lindex $key 0]]
+                }
+            }
+        }
+    }
+    return $pairs
+}
+
+proc clock_buffers_apart {master_name pitch_um max_move_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set pitch [expr {round($pitch_um * $dbu)}]
+    set max_move [expr {round($max_move_um * $dbu)}]
+    lassign [clock_rails $master_name] rails_of centre members stacks
+    set moved {}
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set changed 0
+        foreach pair [clock_pairs $centre $members $pitch] {
+            lassign $pair first second net
+            if {abs([dict get $centre $first] - [dict get $centre $second]) >= $pitch} continue
+            set best {}
+            foreach candidate [list $first $second] {
+                set cx [dict get $centre $candidate]
+                set keys [dict get $rails_of $candidate]
+                foreach key $keys {
+                    foreach stack [dict get $stacks $key] {
+                        set step [expr {$stack - $cx}]
+                        if {abs($step) > $max_move} continue
+                        if {$best ne {} && abs($step) >= abs([lindex $best 1])} continue
+                        set clear 1
+                        foreach other_key $keys {
+                            foreach other [dict get $members $other_key] {
+                                if {$other eq $candidate} continue
+                                if {abs($stack - [dict get $centre $other]) < $pitch} {
+                                    set clear 0
+                                    break
+                                }
+                            }
+                            if {!$clear} break
+                        }
+                        if {$clear} {
+                            set best [list $candidate $step]
+                        }
+                    }
+                }
+            }
+            if {$best eq {}} {
+                puts "clock buffers apart: [$first getName] and [$second getName] share a stack of $net, no free stack within $max_move_um um"
+                continue
+            }
+            lassign $best inst step
+            lassign [$inst getLocation] x y
+            $inst setLocation [expr {$x + $step}] $y
+            $inst setPlacementStatus PLACED
+            dict set centre $inst [expr {[dict get $centre $inst] + $step}]
+            dict set moved [$inst getName] 1
+            set changed 1
+            puts [format "clock buffers apart: %s moved %+.3f um, away from %s on a %s rail" [$inst getName] \
+                [expr {$step / double($dbu)}] [expr {$inst eq $first ? [$second getName] : [$first getName]}] $net]
+        }
+        if {!$changed} break
+    }
+    return [dict size $moved]
+}
+
+proc clock_buffers_sharing {master_name pitch_um} {
+    # Pairs of clock buffers still closer than a pitch on one rail.
+    set block [ord::get_db_block]
+    set pitch [expr {round($pitch_um * [$block getDbUnitsPerMicron])}]
+    lassign [clock_rails $master_name] rails_of centre members stacks
+    return [lmap pair [clock_pairs $centre $members $pitch] {
+        list [[lindex $pair 0] getName] [[lindex $pair 1] getName] [lindex $pair 2]
+    }]
+}

@@ -10,8 +10,12 @@
 # clock_buffers_apart finds each such pair and moves one of the two along its
 # row with its centre under the nearest via stack of either of its rails that
 # lies at least a pitch from every other clock buffer on both rails, choosing
-# the buffer with the shorter move. The legalizer then settles it. Needs
-# rail_net_shapes (flow/rail_ends.tcl).
+# the buffer with the shorter move. The buffer is locked there and the cells
+# within a window beside it are returned, so that the legalizer moves them
+# out of its way. Left to the legalizer, the buffers went back beside each
+# other (11 of 26 rail pairs left on R31's routed partition), and free sites
+# under a free stack took only 9 of them. Needs rail_net_shapes
+# (flow/rail_ends.tcl).
 
 proc clock_rails {master_name} {
     # For every clock buffer the rails it touches, as keys {net y0 x0}, the
@@ -70,13 +74,63 @@ proc clock_pairs {centre members pitch} {
     return $pairs
 }
 
-proc clock_buffers_apart {master_name pitch_um max_move_um} {
+proc row_occupancy {} {
+    # Dict of row y -> list of {x0 x1 inst fixed} of every cell but fillers
+    # and decaps, and dict of row y -> list of {x0 x1 site_width} row
+    # segments. Taps, end caps and cells not merely placed are fixed.
+    set block [ord::get_db_block]
+    set used {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[string match DECAP* $name] || [string match FILLER* $name] || [$master isBlock]} continue
+        set fixed [expr {[$master getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"}]
+        set box [$inst getBBox]
+        dict lappend used [$box yMin] [list [$box xMin] [$box xMax] $inst $fixed]
+    }
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+    }
+    return [list $used $rows]
+}
+
+proc row_place {used rows inst x_min} {
+    # x_min snapped to the site grid of the instance's row segment, or {} if
+    # the cell would leave the segment or cover a fixed cell.
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set y [$box yMin]
+    if {![dict exists $rows $y]} {
+        return {}
+    }
+    foreach segment [dict get $rows $y] {
+        lassign $segment r0 r1 site
+        set snapped [expr {$r0 + round(double($x_min - $r0) / $site) * $site}]
+        if {$snapped < $r0 || $snapped + $width > $r1} continue
+        foreach cell [dict get $used $y] {
+            lassign $cell c0 c1 other fixed
+            if {$fixed && $other ne $inst && $c0 < $snapped + $width && $c1 > $snapped} {
+                return {}
+            }
+        }
+        return $snapped
+    }
+    return {}
+}
+
+proc clock_buffers_apart {master_name pitch_um max_move_um window_um} {
+    # Returns the number of buffers moved and a dict of the cells to release.
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set pitch [expr {round($pitch_um * $dbu)}]
     set max_move [expr {round($max_move_um * $dbu)}]
+    set window [expr {round($window_um * $dbu)}]
     lassign [clock_rails $master_name] rails_of centre members stacks
+    lassign [row_occupancy] used rows
     set moved {}
+    set released {}
     for {set pass 0} {$pass < 3} {incr pass} {
         set changed 0
         foreach pair [clock_pairs $centre $members $pitch] {
@@ -86,16 +140,22 @@ proc clock_buffers_apart {master_name pitch_um max_move_um} {
             foreach candidate [list $first $second] {
                 set cx [dict get $centre $candidate]
                 set keys [dict get $rails_of $candidate]
+                set box [$candidate getBBox]
+                set half [expr {([$box xMax] - [$box xMin]) / 2}]
                 foreach key $keys {
                     foreach stack [dict get $stacks $key] {
-                        set step [expr {$stack - $cx}]
+                        if {abs($stack - $cx) > $max_move + $half} continue
+                        set place [row_place $used $rows $candidate [expr {$stack - $half}]]
+                        if {$place eq {}} continue
+                        set step [expr {$place - [$box xMin]}]
                         if {abs($step) > $max_move} continue
                         if {$best ne {} && abs($step) >= abs([lindex $best 1])} continue
+                        set new_centre [expr {$cx + $step}]
                         set clear 1
                         foreach other_key $keys {
                             foreach other [dict get $members $other_key] {
                                 if {$other eq $candidate} continue
-                                if {abs($stack - [dict get $centre $other]) < $pitch} {
+                                if {abs($new_centre - [dict get $centre $other]) < $pitch} {
                                     set clear 0
                                     break
                                 }
@@ -114,8 +174,22 @@ proc clock_buffers_apart {master_name pitch_um max_move_um} {
             }
             lassign $best inst step
             lassign [$inst getLocation] x y
+            set box [$inst getBBox]
+            set row_y [$box yMin]
+            set x0 [expr {[$box xMin] + $step}]
+            set x1 [expr {[$box xMax] + $step}]
+            foreach cell [dict get $used $row_y] {
+                lassign $cell c0 c1 other fixed
+                if {$other eq $inst || $fixed || [[$other getMaster] getName] eq $master_name} continue
+                if {$c0 < $x1 + $window && $c1 > $x0 - $window} {
+                    dict set released [$other getName] 1
+                }
+            }
+            set cells [lsearch -all -inline -not -index 2 [dict get $used $row_y] $inst]
+            lappend cells [list $x0 $x1 $inst 1]
+            dict set used $row_y $cells
             $inst setLocation [expr {$x + $step}] $y
-            $inst setPlacementStatus PLACED
+            $inst setPlacementStatus LOCKED
             dict set centre $inst [expr {[dict get $centre $inst] + $step}]
             dict set moved [$inst getName] 1
             set changed 1
@@ -124,7 +198,7 @@ proc clock_buffers_apart {master_name pitch_um max_move_um} {
         }
         if {!$changed} break
     }
-    return [dict size $moved]
+    return [list [dict size $moved] $released]
 }
 
 proc clock_buffers_sharing {master_name pitch_um} {

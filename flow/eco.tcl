@@ -67,7 +67,8 @@ if {[info exists eco_clock_buffer_spacing]} {
     source $flow_dir/rail_ends.tcl
     source $flow_dir/clock_spacing.tcl
     set clock_buffer BUFx12f_ASAP7_75t_$vt_tag([lindex $vt_list 0])
-    puts "clock buffers apart: [clock_buffers_apart $clock_buffer {*}$eco_clock_buffer_spacing] moved"
+    lassign [clock_buffers_apart $clock_buffer {*}$eco_clock_buffer_spacing] apart clock_released
+    puts "clock buffers apart: $apart moved, [dict size $clock_released] cells beside them left to the legalizer"
 }
 
 # The slew margin covers the nets that the resizer can only estimate until they
@@ -112,11 +113,13 @@ report_eco_timing "after repair, changed nets estimated"
 
 # LEGALISATION
 # Cells that the repair left alone are locked, so that only new and resized
-# cells move; they take their former status back afterwards.
+# cells move, and the cells beside a clock buffer that moved apart; they take
+# their former status back afterwards.
 set locked 0
 foreach inst [$db_block getInsts] {
     set name [$inst getName]
     if {![dict exists $before_insts $name]} continue
+    if {[info exists clock_released] && [dict exists $clock_released $name]} continue
     lassign [dict get $before_insts $name] master location status
     if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location && $status eq "PLACED"} {
         $inst setPlacementStatus LOCKED

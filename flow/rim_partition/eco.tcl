@@ -21,9 +21,10 @@ set eco_useful_skew {20 10 30 12}
 
 # Clock buffers closer than one M5 strap pitch on a rail move apart, to the
 # nearest via stack that no other clock buffer is within a pitch of, at most
-# 6 um away (flow/clock_spacing.tcl). Two of them on one VSS stack gave R31's
-# partition 0.521% of static IR drop against 0.5%.
-set eco_clock_buffer_spacing {2.976 6.0}
+# 6 um away, and the cells within 2 um beside them make room
+# (flow/clock_spacing.tcl). Two of them on one VSS stack gave R31's partition
+# 0.521% of static IR drop against 0.5%.
+set eco_clock_buffer_spacing {2.976 6.0 2.0}
 
 # Hold buffers whose loads are all macro pins go beside those pins
 # (flow/eco_common.tcl).

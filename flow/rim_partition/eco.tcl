@@ -8,6 +8,12 @@
 # round is allowed.
 set eco_rounds 3
 
+# In the last round an input still over the slew limit takes a buffer halfway
+# to its driver, as at the top. R32's last round left the input of
+# u_store/g_macro[2].u_sram/hold9446, a hold buffer beside the macro's pins,
+# at 329.4 ps against 320 ps after repair_design.
+set eco_slew_buffer BUFx4f_ASAP7_75t_$vt_tag([lindex $vt_list 0])
+
 # The setup repair keeps every buffer. In R31's first round a buffer removal
 # made the incremental global route merge two nets' routes, which stopped the
 # session with GRT-0703 (no segment at a pin's position).

@@ -824,7 +824,7 @@ not measured before those stages, and the table says so.
      - top
      - R29's top from its detailed route on ``fbc787d`` (R29 stopped 7
        minutes into it), three ECO rounds, views and GDS; sign-off with
-``--record``: SIGNOFF PASS, 29 checks; IR drop 0.79% and 1.00%
+       ``--record``: SIGNOFF PASS, 29 checks; IR drop 0.79% and 1.00%
      - +37.7
      - 
      - +9.7 (FF)
@@ -843,6 +843,20 @@ not measured before those stages, and the table says so.
      - DRC passes; LVS passes
      - 6,308.5
      - ``r29_make_signoff.rst``
+   * - R31
+     - partition
+     - flow on ``dec2dbc`` (the tracker's power steps) from synthesis in a
+       clean clone beside the locked limits, 137.97 x 115.83 um; ECO with
+       ``084aa5d`` and ``396a36c``: -46.0, -22.6, -11.4, +1.4 ps; sign-off
+       with ``--record``: SIGNOFF FAIL, 27 checks passed, IR drop 0.521% on
+       VSS at two clock buffers on one via stack
+     - +1.4
+     - 
+     - +10.0 (FF)
+     - 0
+     - DRC passes; LVS passes
+     - 6,499.5
+     - ``r31_make_signoff.rst``
 
 ``make ci`` on a clean clone of commit ``0f3d044`` (2026-12-22,
 16:56 to 17:16 UTC, 19.5 minutes) reproduced R5 and R6b exactly: partition
@@ -936,3 +950,8 @@ only.
 
 ``.ci/run`` on a clean clone of ``ad2a1c5`` (2026-12-27, 04:37 to 05:13
 UTC, 35.4 minutes at ``nice`` 19, beside R29's partition ECO) passed, rc 0.
+
+``.ci/run`` on a clean clone of ``084b46b`` (2026-12-27, 12:15 to 12:53
+UTC, 38.0 minutes at ``nice`` 19, beside R31's partition flow) passed, rc 0:
+the bench with case ``cutpower``, coverage, mutants, placement of both
+levels, the own checks, early sign-off, four-state and scan shift.

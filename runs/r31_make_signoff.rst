@@ -1,0 +1,148 @@
+R31 and R32: the partition of the tracker's power-step mend
+===========================================================
+
+The tracker's power sum now starts its four steps again on every load of
+"held" (``dec2dbc``), so every level is laid out anew. R31 is the
+partition's flow on ``dec2dbc`` from synthesis, ``make THREADS=12
+BLOCK=rim_partition final`` in a clean clone beside the specification's
+locked limits, started 10:47 UTC on 2026-12-27, with two ECO mends made
+while it ran (``084aa5d``, ``396a36c``). The top's flow followed on R31's
+partition views at 13:32 UTC. R31's partition sign-off failed on static IR
+drop alone, so R32 runs the partition's ECO again in a second clone
+(``72ccc4e``) on R31's stages up to the detailed route, whose hashed inputs
+are the same. Lines in ``r31_make_signoff/``, written by
+``r31_make_signoff/excerpts.sh`` from the build folders and the logs of the
+sign-off runs.
+
+Synthesis and placement (R31)
+-----------------------------
+
+Synthesis gave 45,895 cells by the sign-off command's count, against 45,469
+for R24's netlist, and the floorplan, sized by the utilisation target, grew to
+137.97 x 115.83 um (R24 to R30: 137.86 x 115.56 um). The tree put four
+clock buffers under their first via stack at rail ends. Setup at SS after
+the clock tree was -48.2 ps and after the global route -68.5 ps, on the
+band counters into the sine table (``u_frame/cnt_beat[2]`` to
+``u_track/t_rise[6]``, with the capture clock 54 ps earlier than the
+launch), on the store's address into estimate macro 2 and on the tracker's
+product ``sn_q`` into ``e_q``. The detailed route ended with 0 violations.
+
+The partition's ECO (R31)
+-------------------------
+
+The first ECO round stopped in ``repair_timing`` with GRT-0703 ("No segment
+was found in the routing that connects to the pin position"): a buffer
+removal made the incremental global route merge two nets' routes, and the
+merged route had no segment at one pin. ``084aa5d`` keeps every buffer in
+the partition's setup repair, as the top's already did.
+
+The second try's first round ended at -27.1 ps estimated and -31.7 ps
+routed. Its useful-skew step had passed over ``u_track/e_q[19]``, the worst
+endpoint, for 10.6 ps of hold on its SI pin, with 68.2 ps on D and the
+launching ``sn_q`` leaf 44 ps later than the capturing one. ``396a36c``
+weighs only the data inputs' hold in that step and leaves a scan input to
+the hold repair that follows, and the stage ran again from the routed
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup at SS before
+     - Useful-skew buffers
+     - Setup after, routed
+     - Hold at FF after
+   * - 1
+     - -46.0 ps
+     - 4
+     - -22.6 ps
+     - +9.0 ps
+   * - 2
+     - -22.6 ps
+     - 7
+     - -11.4 ps
+     - +10.0 ps
+   * - 3
+     - -11.4 ps
+     - 7
+     - +1.4 ps
+     - +10.0 ps
+
+Hold stayed above the trim's 2 ps, so no cell was trimmed. The buffers of
+later rounds stack on the clock nets of the sine table's and ``e_q``'s
+registers.
+
+R31's sign-off
+--------------
+
+``signoff run signoff/rim_partition.toml --record`` on R31's partition
+(started 13:32 UTC, 3 cores, beside the top's flow) ended SIGNOFF FAIL with
+27 checks passed and ``ir`` failed: VSS 0.521% against 0.5%, at
+``clkbuf_3_1_0_clk_regs`` (57.40, 19.98), with VDD at 0.50%. Setup was
++1.4 ps at SS, hold +10.0 ps at FF, clock-pin slew 50.2 ps, power 27.07 mW.
+Bench, coverage (100% of lines, 98.3% of branches), mutants (100%, 90% in
+control), equivalence, gate-level simulation, DRC and LVS passed. Its
+record figures were written in that clone only and are not kept.
+
+The worst cells of the VSS map were the level-3 clock buffers, each a
+BUFx12f. ``clkbuf_3_1_0_clk_regs`` stood 1.25 um east of a VSS via stack at
+x = 56.15 um, and ``clkbuf_leaf_86_clk_regs`` 0.6 um west of the same stack
+on the same rail, so one stack fed both (3.28 mV). The next clock buffer,
+``clkbuf_3_5_0_clk_regs``, 1.31 um from its nearer stack with no other clock
+buffer beside it, had 2.49 mV (0.40%). The rail-end rule of the clock-tree
+stage does not cover two buffers fed from both sides.
+
+Clock buffers apart (R32)
+-------------------------
+
+``d26fba7`` and ``72ccc4e`` add a step to every ECO round of the partition
+(``flow/clock_spacing.tcl``): of two clock buffers whose centres lie closer
+than the M5 strap pitch (2.976 um) on one rail, one moves along its row
+under the nearest via stack of either of its rails that no other clock
+buffer is within a pitch of, at most 6 um away. It is locked there, and the
+cells within 2 um beside it are released for the legalizer. In the first
+form (``d26fba7``) the legalizer, with every other cell locked, put the
+buffers back beside each other: round 1 left 11 of the 26 rail pairs, and
+that run was stopped. On R31's routed database the second form moves 17
+buffers and 71 cells in all, with at most 1.0 um of displacement, and
+leaves one pair in the store's tree with no free stack within 6 um.
+
+R32 is that step in every round of the partition's ECO on R31's routed
+database (``72ccc4e``, second clone, 12 threads, 14:36 UTC). Round 1 moved
+17 clock buffers and released 126 cells beside them, and after
+legalisation one pair was left (``clkbuf_4_4__f_u_store/gclk`` and
+``clkbuf_4_6__f_u_store/gclk`` on a VDD rail). Later rounds moved none:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup at SS before
+     - Setup after, routed
+     - Hold at FF after
+     - Pins over the slew limit
+   * - 1
+     - -46.0 ps
+     - -25.3 ps
+     - +1.1 ps
+     - 1
+   * - 2
+     - -25.3 ps
+     - -12.1 ps
+     - +9.6 ps
+     - 1
+   * - 3
+     - -12.1 ps
+     - +1.5 ps
+     - +9.4 ps
+     - 1
+
+The pin over the limit was the input of
+``u_store/g_macro[2].u_sram/hold9446``, a hold buffer that the ECO puts
+beside macro 2's pins, fed over the wire from its driver: 329.4 ps against
+320 ps in the ECO's STA. ``signoff run --only ir,electrical`` on R32's
+routed database failed ``electrical`` on it (0.3294 ns at SS in both
+modes). ``5b57762`` gives the partition's last round the top's step, a
+buffer (BUFx4f) halfway to the driver of an input still over the limit
+after ``repair_design``, and R33 runs the ECO again in a third clone from
+R31's routed database (15:03 UTC). Its first two rounds repeat R32's.

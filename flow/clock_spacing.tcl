@@ -1,3 +1,10 @@
+# CLOCK BUFFERS UNDER VIA STACKS
+# clock_nodes_to_stacks moves each clock buffer that drives other clock
+# buffers, whose load is the largest, within a reach of a via stack on both
+# of its rails. On R31's partition the worst static IR drop was at such a
+# node, clkbuf_3_1_0_clk_regs, 1.25 um from its nearer VSS stack, and moving
+# its neighbour off that stack lowered it only from 3.28 to 3.15 mV (R32).
+#
 # CLOCK BUFFERS SHARING A VIA STACK
 # A clock buffer draws the most current of any cell, and its rail takes it
 # from the via stacks on either side. Two clock buffers whose centres lie
@@ -96,9 +103,10 @@ proc row_occupancy {} {
     return [list $used $rows]
 }
 
-proc row_place {used rows inst x_min} {
+proc row_place {used rows inst x_min {blocking_master {}}} {
     # x_min snapped to the site grid of the instance's row segment, or {} if
-    # the cell would leave the segment or cover a fixed cell.
+    # the cell would leave the segment or cover a fixed cell or a cell of the
+    # blocking master.
     set box [$inst getBBox]
     set width [expr {[$box xMax] - [$box xMin]}]
     set y [$box yMin]
@@ -111,7 +119,8 @@ proc row_place {used rows inst x_min} {
         if {$snapped < $r0 || $snapped + $width > $r1} continue
         foreach cell [dict get $used $y] {
             lassign $cell c0 c1 other fixed
-            if {$fixed && $other ne $inst && $c0 < $snapped + $width && $c1 > $snapped} {
+            if {$other eq $inst || !($c0 < $snapped + $width && $c1 > $snapped)} continue
+            if {$fixed || [[$other getMaster] getName] eq $blocking_master} {
                 return {}
             }
         }
@@ -138,6 +147,7 @@ proc clock_buffers_apart {master_name pitch_um max_move_um window_um} {
             if {abs([dict get $centre $first] - [dict get $centre $second]) >= $pitch} continue
             set best {}
             foreach candidate [list $first $second] {
+                if {[$candidate getPlacementStatus] eq "LOCKED"} continue
                 set cx [dict get $centre $candidate]
                 set keys [dict get $rails_of $candidate]
                 set box [$candidate getBBox]
@@ -145,7 +155,7 @@ proc clock_buffers_apart {master_name pitch_um max_move_um window_um} {
                 foreach key $keys {
                     foreach stack [dict get $stacks $key] {
                         if {abs($stack - $cx) > $max_move + $half} continue
-                        set place [row_place $used $rows $candidate [expr {$stack - $half}]]
+                        set place [row_place $used $rows $candidate [expr {$stack - $half}] $master_name]
                         if {$place eq {}} continue
                         set step [expr {$place - [$box xMin]}]
                         if {abs($step) > $max_move} continue
@@ -199,6 +209,111 @@ proc clock_buffers_apart {master_name pitch_um max_move_um window_um} {
         if {!$changed} break
     }
     return [list [dict size $moved] $released]
+}
+
+proc clock_nodes_to_stacks {master_name reach_um pitch_um max_move_um window_um} {
+    # Moves every clock buffer that drives another one, and whose centre is
+    # farther than the reach from the nearest via stack on either of its
+    # rails, to a place within the reach on both, a pitch from every other
+    # such node and clear of every clock buffer, and locks it there. Returns
+    # the number moved and the cells to release.
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {round($reach_um * $dbu)}]
+    set pitch [expr {round($pitch_um * $dbu)}]
+    set max_move [expr {round($max_move_um * $dbu)}]
+    set window [expr {round($window_um * $dbu)}]
+    lassign [clock_rails $master_name] rails_of centre members stacks
+    lassign [row_occupancy] used rows
+    set nodes {}
+    dict for {inst keys} $rails_of {
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+            if {[$load getInst] ne $inst && [[[$load getInst] getMaster] getName] eq $master_name} {
+                dict set nodes $inst 1
+                break
+            }
+        }
+    }
+    set moved 0
+    set released {}
+    dict for {inst keys} $rails_of {
+        if {![dict exists $nodes $inst]} continue
+        set cx [dict get $centre $inst]
+        set far 0
+        foreach key $keys {
+            set nearest {}
+            foreach stack [dict get $stacks $key] {
+                if {$nearest eq {} || abs($stack - $cx) < $nearest} {
+                    set nearest [expr {abs($stack - $cx)}]
+                }
+            }
+            if {$nearest eq {} || $nearest > $reach} {
+                set far 1
+            }
+        }
+        if {!$far} continue
+        set box [$inst getBBox]
+        set half [expr {([$box xMax] - [$box xMin]) / 2}]
+        set best {}
+        foreach key $keys {
+            foreach stack [dict get $stacks $key] {
+                if {abs($stack - $cx) > $max_move + $half} continue
+                set place [row_place $used $rows $inst [expr {$stack - $half}] $master_name]
+                if {$place eq {}} continue
+                set step [expr {$place - [$box xMin]}]
+                if {abs($step) > $max_move} continue
+                if {$best ne {} && abs($step) >= abs($best)} continue
+                set new_centre [expr {$cx + $step}]
+                set fits 1
+                foreach other_key $keys {
+                    set nearest {}
+                    foreach other_stack [dict get $stacks $other_key] {
+                        if {$nearest eq {} || abs($other_stack - $new_centre) < $nearest} {
+                            set nearest [expr {abs($other_stack - $new_centre)}]
+                        }
+                    }
+                    if {$nearest eq {} || $nearest > $reach} {
+                        set fits 0
+                    }
+                    foreach other [dict get $members $other_key] {
+                        if {$other ne $inst && [dict exists $nodes $other]
+                            && abs($new_centre - [dict get $centre $other]) < $pitch} {
+                            set fits 0
+                        }
+                    }
+                }
+                if {$fits} {
+                    set best $step
+                }
+            }
+        }
+        if {$best eq {}} {
+            puts "clock nodes to stacks: [$inst getName] has no place within $reach_um um of its stacks"
+            continue
+        }
+        set row_y [$box yMin]
+        set x0 [expr {[$box xMin] + $best}]
+        set x1 [expr {[$box xMax] + $best}]
+        foreach cell [dict get $used $row_y] {
+            lassign $cell c0 c1 other fixed
+            if {$other eq $inst || $fixed || [[$other getMaster] getName] eq $master_name} continue
+            if {$c0 < $x1 + $window && $c1 > $x0 - $window} {
+                dict set released [$other getName] 1
+            }
+        }
+        set cells [lsearch -all -inline -not -index 2 [dict get $used $row_y] $inst]
+        lappend cells [list $x0 $x1 $inst 1]
+        dict set used $row_y $cells
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $best}] $y
+        $inst setPlacementStatus LOCKED
+        dict set centre $inst [expr {$cx + $best}]
+        incr moved
+        puts [format "clock nodes to stacks: %s moved %+.3f um" [$inst getName] [expr {$best / double($dbu)}]]
+    }
+    return [list $moved $released]
 }
 
 proc clock_buffers_sharing {master_name pitch_um} {

@@ -67,8 +67,15 @@ if {[info exists eco_clock_buffer_spacing]} {
     source $flow_dir/rail_ends.tcl
     source $flow_dir/clock_spacing.tcl
     set clock_buffer BUFx12f_ASAP7_75t_$vt_tag([lindex $vt_list 0])
-    lassign [clock_buffers_apart $clock_buffer {*}$eco_clock_buffer_spacing] apart clock_released
-    puts "clock buffers apart: $apart moved, [dict size $clock_released] cells beside them left to the legalizer"
+    set clock_released {}
+    if {[info exists eco_clock_node_reach]} {
+        lassign [clock_nodes_to_stacks $clock_buffer $eco_clock_node_reach {*}$eco_clock_buffer_spacing] \
+            nodes clock_released
+        puts "clock nodes to stacks: $nodes moved, [dict size $clock_released] cells beside them left to the legalizer"
+    }
+    lassign [clock_buffers_apart $clock_buffer {*}$eco_clock_buffer_spacing] apart released
+    set clock_released [dict merge $clock_released $released]
+    puts "clock buffers apart: $apart moved, [dict size $released] cells beside them left to the legalizer"
 }
 
 # The slew margin covers the nets that the resizer can only estimate until they
@@ -85,7 +92,12 @@ if {$eco_round == $eco_rounds && [info exists eco_slew_buffer]} {
     set buffered {}
     set skipped {}
     foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $slew_text] {
+        # The report prints a bus-indexed instance name without the database's
+        # escapes (u_store/g_macro[2].u_sram/hold9446/A, R33).
         set iterm [$db_block findITerm $pin]
+        if {$iterm eq "NULL"} {
+            set iterm [$db_block findITerm [string map {[ \\[ ] \\]} $pin]]
+        }
         if {$iterm eq "NULL" || [$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"
             || [[$iterm getNet] getFirstOutput] eq "NULL"} {
             lappend skipped $pin

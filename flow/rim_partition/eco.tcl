@@ -25,11 +25,15 @@ set setup_repair_args {-skip_buffer_removal}
 # inputs 12 ps of hold, about 5 ps more than a buffer delays them at FF.
 set eco_useful_skew {20 10 30 12}
 
-# Clock buffers closer than one M5 strap pitch on a rail move apart, to the
-# nearest via stack that no other clock buffer is within a pitch of, at most
-# 6 um away, and the cells within 2 um beside them make room
-# (flow/clock_spacing.tcl). Two of them on one VSS stack gave R31's partition
-# 0.521% of static IR drop against 0.5%.
+# Clock buffers that drive other clock buffers move within 0.3 um of a via
+# stack on both rails, and then, of two clock buffers closer than one M5
+# strap pitch on a rail, one moves to the nearest via stack that no other
+# clock buffer is within a pitch of. Moves are at most 6 um, and the cells
+# within 2 um beside a moved buffer make room (flow/clock_spacing.tcl). On
+# R31's partition clkbuf_3_1_0_clk_regs, a tree node 1.25 um from its nearer
+# VSS stack, had 0.521% of static IR drop against 0.5%, and still 0.500%
+# with its neighbour on that stack moved away (R32).
+set eco_clock_node_reach 0.3
 set eco_clock_buffer_spacing {2.976 6.0 2.0}
 
 # Hold buffers whose loads are all macro pins go beside those pins

@@ -9,7 +9,7 @@ shift
 here=$(cd "$(dirname "$0")" && pwd)
 clean() { sed -e "s#$build#build#g" -e "s#/var/cache/[a-z0-9_/-]*/##g" -e "s#/work/[a-z0-9]*/#./#g"; }
 verdict='^(PASS|FAIL|ERROR|N/A) |^ +(fail|error|note: survivor)|^figures|^SIGNOFF'
-eco_pattern='^eco(:| before| after)|^router violations|^useful skew|^clock buffers apart|^hold buffers moved|^hold trim|^stage time'
+eco_pattern='^eco(:| before| after)|^router violations|^useful skew|^clock buffers apart|^clock nodes to stacks|^hold buffers moved|^hold trim|^stage time'
 
 # SIGN-OFF RUNS
 for log in "$@"; do

@@ -145,4 +145,74 @@ routed database failed ``electrical`` on it (0.3294 ns at SS in both
 modes). ``5b57762`` gives the partition's last round the top's step, a
 buffer (BUFx4f) halfway to the driver of an input still over the limit
 after ``repair_design``, and R33 runs the ECO again in a third clone from
-R31's routed database (15:03 UTC). Its first two rounds repeat R32's.
+R31's routed database (15:03 UTC).
+
+Clock tree nodes under stacks (R34)
+-----------------------------------
+
+``signoff run --only ir,electrical`` on R32's routed database also failed
+``ir``: VSS 0.500% (3.15 mV) at ``clkbuf_3_1_0_clk_regs``, against 3.28 mV
+in R31. With its neighbour moved off the shared stack, the drop is mostly
+the node's own load, 1.25 um along the rail from its nearer stack. R33 was
+stopped in its last round, whose slew step had passed over the pin: the
+report prints ``u_store/g_macro[2].u_sram/hold9446/A`` without the
+database's escapes, so ``findITerm`` found nothing.
+
+``93556d1`` moves, before the pair step of every round, each clock buffer
+that drives other clock buffers within 0.3 um of a via stack on both of its
+rails, clear of every other clock buffer and a pitch from every other such
+node, locked there with the cells beside it released; the pair step then
+leaves these nodes where they are. The slew step tries the escaped name as
+well. R34 runs the ECO so in a fourth clone from R31's routed database
+(15:27 UTC). Round 1 moved 35 nodes and 15 other buffers and released 331
+cells, and after legalisation two pairs were left
+(``clkbuf_4_4__f_u_store/gclk`` with ``clkbuf_4_6__f_u_store/gclk`` on VDD,
+``clkbuf_3_6_0_clk_regs`` with ``clkbuf_4_12__f_u_store/gclk`` on VSS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup at SS before
+     - Setup after, routed
+     - Hold at FF after
+     - Pins over the slew limit
+   * - 1
+     - -46.0 ps
+     - -23.6 ps
+     - -8.7 ps
+     - 2
+   * - 2
+     - -23.6 ps
+     - -6.2 ps
+     - +5.1 ps
+     - 0
+   * - 3
+     - -6.2 ps
+     - +3.1 ps
+     - +9.7 ps
+     - 0
+
+Hold stayed above the trim's 2 ps, so no cell was trimmed.
+
+The top on R31's partition views (trial)
+----------------------------------------
+
+The top's flow ran from 13:32 UTC in R31's clone on R31's partition views,
+from 14:30 UTC at ``nice`` 19 beside the partition's ECO runs. Its die is
+595.89 x 251.91 um (R30: 595.46 x 251.37 um), and its detailed route ended
+with 0 violations. Its ECO, with 10 ps of setup margin on its own ``clk``
+paths and 20 ps at the eight partition clock pins, went from -9.0 ps to
+-4.2 ps (hold +0.9 ps, 8 pins over the slew limit), -18.8 ps (hold +9.0 ps,
+4 pins) and +5.2 ps with the margins (hold +10.0 ps, none over). Because
+R34's partition views differ from R31's, the top runs again on them, and
+this trial was not signed off.
+
+Not done
+--------
+
+- R34's partition has not been through the whole sign-off run, nor has
+  either level's B0, the top on R34's views, the own scripts, the
+  base-layer XOR, the hand-off folders or the release runs.
+- R31's ``--record`` figures were written in its own clone only, so
+  ``runs/signoff.csv`` still holds R30's.

@@ -857,6 +857,31 @@ not measured before those stages, and the table says so.
      - DRC passes; LVS passes
      - 6,499.5
      - ``r31_make_signoff.rst``
+   * - R32
+     - partition
+     - R31's ECO again on ``72ccc4e`` (clock buffers closer than a strap
+       pitch on a rail moved apart); ``--only ir,electrical``: IR drop
+       0.500% on VSS at a clock tree node, slew 0.3294 ns at a hold
+       buffer's input, both failing
+     - +1.5
+     - 
+     - +9.4 (FF)
+     - 0
+     - not run
+     - 
+     - ``r31_make_signoff.rst``
+   * - R34
+     - partition
+     - R31's ECO again on ``93556d1`` (clock tree nodes under via stacks,
+       the slew step's pin lookup); ``--only ir,electrical,slack`` passes:
+       IR drop 0.28% and 0.27%; the whole sign-off not run yet
+     - +3.1
+     - 
+     - +9.7 (FF)
+     - 0
+     - not run
+     - 
+     - ``r31_make_signoff.rst``
 
 ``make ci`` on a clean clone of commit ``0f3d044`` (2026-12-22,
 16:56 to 17:16 UTC, 19.5 minutes) reproduced R5 and R6b exactly: partition

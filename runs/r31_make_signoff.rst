@@ -1,5 +1,5 @@
-R31 and R32: the partition of the tracker's power-step mend
-===========================================================
+R31 to R34: the partition of the tracker's power-step mend
+==========================================================
 
 The tracker's power sum now starts its four steps again on every load of
 "held" (``dec2dbc``), so every level is laid out anew. R31 is the
@@ -10,9 +10,10 @@ while it ran (``084aa5d``, ``396a36c``). The top's flow followed on R31's
 partition views at 13:32 UTC. R31's partition sign-off failed on static IR
 drop alone, so R32 runs the partition's ECO again in a second clone
 (``72ccc4e``) on R31's stages up to the detailed route, whose hashed inputs
-are the same. Lines in ``r31_make_signoff/``, written by
-``r31_make_signoff/excerpts.sh`` from the build folders and the logs of the
-sign-off runs.
+are the same, and R33 and R34 follow in a third and a fourth. Lines in
+``r31_make_signoff/``, written by ``r31_make_signoff/excerpts.sh`` from
+R31's build folder and sign-off log (``r31_*``) and R34's (``r34_*``).
+The times are UTC on 2026-12-27.
 
 Synthesis and placement (R31)
 -----------------------------
@@ -193,7 +194,17 @@ cells, and after legalisation two pairs were left
      - +9.7 ps
      - 0
 
-Hold stayed above the trim's 2 ps, so no cell was trimmed.
+Hold stayed above the trim's 2 ps, so no cell was trimmed. Views and GDS
+followed (15:53 UTC). ``signoff run --only ir,electrical,slack`` on R34's
+partition (15:51 to 16:03 UTC, 3 cores) passed all three
+(``r34_partition_signoff.txt``, ``r34_partition_checks_ir.txt``): setup
++3.06 ps at SS and hold +9.66 ps at FF, no pin over a slew or capacitance limit, and static IR drop 0.28% on
+VDD and 0.27% on VSS (1.78 and 1.68 mV), where R24 to R30 had 0.44% to
+0.45%. The worst cells are now leaf buffers (``clkbuf_leaf_30_clk_regs``
+on VDD, ``clkbuf_leaf_29_clk_regs`` on VSS). The layout:
+
+.. image:: rim_partition.r34.10_eco.png
+   :width: 600
 
 The top on R31's partition views (trial)
 ----------------------------------------

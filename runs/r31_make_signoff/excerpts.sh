@@ -1,11 +1,13 @@
 #!/usr/bin/env bash
-# Writes the excerpts in this folder from R31's build folder and the logs of
-# its sign-off runs: ./excerpts.sh BUILD LOG... A level, configuration or
+# Writes the excerpts in this folder from one run's build folder and the logs
+# of its sign-off runs: ./excerpts.sh r31 BUILD LOG... or ./excerpts.sh r34
+# BUILD LOG..., each file named after the run. A level, configuration or
 # stepping with nothing in the build folder or the logs gets no file, and the
 # script says so.
 set -euo pipefail
-build=$1
-shift
+run=$1
+build=$2
+shift 2
 here=$(cd "$(dirname "$0")" && pwd)
 clean() { sed -e "s#$build#build#g" -e "s#/var/cache/[a-z0-9_/-]*/##g" -e "s#/work/[a-z0-9]*/#./#g"; }
 verdict='^(PASS|FAIL|ERROR|N/A) |^ +(fail|error|note: survivor)|^figures|^SIGNOFF'
@@ -21,7 +23,7 @@ for log in "$@"; do
     {
         echo "# sed -n '/^signoff .*: $config (block/,/^SIGNOFF .* $config[: ]/p' LOG | grep -E '$verdict'"
         sed -n "/^signoff .*: $config (block/,/^SIGNOFF .* $config[: ]/p" "$log" | grep -a -E "$verdict" | clean
-    } > "$here/${config#rim_}_signoff.txt"
+    } > "$here/${run}_${config#rim_}_signoff.txt"
 done
 
 # ECO ROUNDS
@@ -35,7 +37,7 @@ for level in rim_partition rim_top; do
     {
         echo "# grep -h -E '$eco_pattern' $(echo $logs | clean)"
         grep -h -E "$eco_pattern" $logs | grep -v '^hold buffer .* moved' | clean
-    } > "$here/${level#rim_}_eco.txt"
+    } > "$here/${run}_${level#rim_}_eco.txt"
 done
 
 # B0 ECO
@@ -50,7 +52,7 @@ for level in rim_partition rim_top; do
         grep -h '^b0:' "$build/b0/$level/logs/10_eco.log" | clean
         echo
         cat "$table"
-    } > "$here/${level#rim_}_b0_eco.txt"
+    } > "$here/${run}_${level#rim_}_b0_eco.txt"
 done
 
 # STATIC IR DROP
@@ -63,5 +65,16 @@ for config in rim_partition rim_top; do
     {
         echo "# grep Percentage signoff/$config/ir/VDD.log signoff/$config/ir/VSS.log"
         grep -H Percentage "$ir/VDD.log" "$ir/VSS.log" | clean
-    } > "$here/${config#rim_}_ir.txt"
+    } > "$here/${run}_${config#rim_}_ir.txt"
 done
+
+# R34'S CHECKS
+checks=$build/signoff/r34_checks
+if [ -f "$checks/ir/VDD.log" ]; then
+    {
+        echo "# grep Percentage signoff/r34_checks/ir/VDD.log signoff/r34_checks/ir/VSS.log"
+        grep -H Percentage "$checks/ir/VDD.log" "$checks/ir/VSS.log" | clean
+    } > "$here/${run}_partition_checks_ir.txt"
+else
+    echo "excerpts.sh: no IR run in $checks"
+fi

@@ -849,7 +849,7 @@ not measured before those stages, and the table says so.
        clean clone beside the locked limits, 137.97 x 115.83 um; ECO with
        ``084aa5d`` and ``396a36c``: -46.0, -22.6, -11.4, +1.4 ps; sign-off
        with ``--record``: SIGNOFF FAIL, 27 checks passed, IR drop 0.521% on
-       VSS at two clock buffers on one via stack
+       VSS at a clock tree node 1.25 um from its nearer via stack
      - +1.4
      - 
      - +10.0 (FF)

@@ -206,6 +206,11 @@ on VDD, ``clkbuf_leaf_29_clk_regs`` on VSS). The layout:
 .. image:: rim_partition.r34.10_eco.png
    :width: 600
 
+The partition's B0 ECO on R34's A0 (``make b0-eco-partition``, 4 threads,
+16:07 UTC) took 15 spare cells, 2 of them flops, of 1,809 free, rewired 39
+nets and routed them with 0 violations, and its views and GDS were written
+(``r34_partition_b0_eco.txt``). Its sign-off has not run.
+
 The top on R31's partition views (trial)
 ----------------------------------------
 
@@ -223,7 +228,8 @@ Not done
 --------
 
 - R34's partition has not been through the whole sign-off run, nor has
-  either level's B0, the top on R34's views, the own scripts, the
-  base-layer XOR, the hand-off folders or the release runs.
+  its B0, and the top's flow on R34's views was stopped in its global
+  route at 16:27 UTC (its stages up to the clock tree are saved). The top's B0, the own scripts, the base-layer XOR, the hand-off
+  folders and the release runs have not run.
 - R31's ``--record`` figures were written in its own clone only, so
   ``runs/signoff.csv`` still holds R30's.

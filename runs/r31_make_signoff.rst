@@ -229,7 +229,8 @@ Not done
 
 - R34's partition has not been through the whole sign-off run, nor has
   its B0, and the top's flow on R34's views was stopped in its global
-  route at 16:27 UTC (its stages up to the clock tree are saved). The top's B0, the own scripts, the base-layer XOR, the hand-off
-  folders and the release runs have not run.
+  route at 16:27 UTC (its stages up to the clock tree are saved). The
+  top's B0, the own scripts, the base-layer XOR, the hand-off folders and
+  the release runs have not run.
 - R31's ``--record`` figures were written in its own clone only, so
   ``runs/signoff.csv`` still holds R30's.

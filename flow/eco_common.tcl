@@ -351,8 +351,12 @@ proc eco_next {step} {
 # hold slack does not fall, the worst hold slack stays within 0.1 ps of the
 # lower of its value before and target_ps (a register's clock pin loads its
 # clock net a little differently), and no slew or capacitance limit is newly
-# broken; otherwise the cell goes back. Clock cells, clock gates and macros
-# are left alone. Returns the number of cells swapped.
+# broken; otherwise the cell goes back. A cell whose swap stands is tried
+# again with its new master, so an SLVT cell can end at RVT: R34's top, whose
+# trim took the two cells of its one short path to LVT and then stopped with
+# both still before their RVT twins, ended its sign-off 0.5 ps short of hold
+# at TT. Clock cells, clock gates and macros are left alone. Returns the
+# number of cells swapped.
 proc slower_twin {master} {
     if {[regexp {^(.+_ASAP7_75t_)(SL|L)$} $master -> stem tag]} {
         set twin [expr {$tag eq "SL" ? "${stem}L" : "${stem}R"}]
@@ -414,9 +418,9 @@ proc hold_trim {target_ps floor_ps {max_swaps 200}} {
             lassign $end pin slack cells
             foreach inst $cells {
                 set name [get_full_name $inst]
-                if {[dict exists $tried $name]} continue
-                dict set tried $name 1
                 set master [[[sta::sta_to_db_inst $inst] getMaster] getName]
+                if {[dict exists $tried "$name $master"]} continue
+                dict set tried "$name $master" 1
                 set twin [slower_twin $master]
                 if {$twin eq {}} continue
                 lassign [trim_slack max] setup_before

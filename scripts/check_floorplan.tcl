@@ -139,6 +139,36 @@ foreach inst [$block getInsts] {
     }
 }
 
+# CHANNELS
+# At the top, the plain channels between partitions, each partition against its
+# nearest neighbour to the east and to the north: the requirements allow at
+# most 12 um. R34's top, placed at the nominal grid, had 12.03 um between two
+# columns and 12.024 um between the rows.
+if {$level eq "rim_top"} {
+    set channel_limit 12.0
+    foreach box $macro_boxes {
+        set east_gap {}
+        set north_gap {}
+        foreach other $macro_boxes {
+            if {$other eq $box} continue
+            if {[$other xMin] >= [$box xMax] && [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
+                set gap [um [expr {[$other xMin] - [$box xMax]}]]
+                if {$east_gap eq {} || $gap < $east_gap} { set east_gap $gap }
+            }
+            if {[$other yMin] >= [$box yMax] && [$other xMin] < [$box xMax] && [$other xMax] > [$box xMin]} {
+                set gap [um [expr {[$other yMin] - [$box yMax]}]]
+                if {$north_gap eq {} || $gap < $north_gap} { set north_gap $gap }
+            }
+        }
+        foreach {side gap} [list east $east_gap north $north_gap] {
+            if {$gap ne {} && $gap > $channel_limit + 1e-9} {
+                fault channels [format "channel %.3f um %s of the partition at (%.3f, %.3f), over %.1f um" \
+                    $gap $side [um [$box xMin]] [um [$box yMin]] $channel_limit]
+            }
+        }
+    }
+}
+
 # UNITS
 # Registers of each unit, by instance path. A register counts as inside its
 # channel when its centre lies between the two partition columns, and north of

@@ -19,22 +19,76 @@ source $kit_dir/openRoad/make_tracks.tcl
 # PARTITIONS
 # Row 0 (north) holds u_part0 to u_part3 west to east in R0, row 1 holds u_part4
 # to u_part7 mirrored, so every control edge faces the spine between the rows.
+# place_macro puts a partition's pins on the routing tracks and so moves it by
+# up to a track pitch from the location asked: placed at the nominal grid, R34's
+# top had 12.03 um between columns 2 and 3 and 12.024 um between the rows. So
+# row 1 goes first, west to east, and each partition is placed against its
+# placed west and south neighbours and asked again a little closer while either
+# channel is wider than partition_channel.
+proc place_partition {inst x y orientation west south} {
+    global partition_channel
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    for {set attempt 0} {$attempt < 20} {incr attempt} {
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+        set box [$inst getBBox]
+        set over_x 0.0
+        set over_y 0.0
+        if {$west ne ""} {
+            set over_x [expr {double([$box xMin] - [[$west getBBox] xMax]) / $dbu - $partition_channel}]
+        }
+        if {$south ne ""} {
+            set over_y [expr {double([$box yMin] - [[$south getBBox] yMax]) / $dbu - $partition_channel}]
+        }
+        if {$over_x <= 0 && $over_y <= 0} {
+            $inst setPlacementStatus FIRM
+            return
+        }
+        # place_macro locks the instance and counts a placed one as an
+        # overlap with itself, so it is unplaced before it is asked again.
+        $inst setPlacementStatus UNPLACED
+        if {$over_x > 0} { set x [expr {$x - $over_x - 0.01}] }
+        if {$over_y > 0} { set y [expr {$y - $over_y - 0.01}] }
+    }
+    error [format "%s: channel %.3f um over %.1f um after 20 placements" [$inst getName] \
+        [expr {max($over_x, $over_y)}] $partition_channel]
+}
+set partitions [dict create]
 foreach inst [block_macros] {
     if {![regexp {^u_part(\d)$} [$inst getName] -> index]} {
         error "unplanned macro [$inst getName]"
     }
+    dict set partitions $index $inst
+}
+foreach index {4 5 6 7 0 1 2 3} {
+    set inst [dict get $partitions $index]
     set column [expr {$index % 4}]
-    set x [expr {$die_margin + $column * ($partition_width + $partition_channel)}]
+    set west ""
+    if {$column > 0} {
+        set west [dict get $partitions [expr {$index - 1}]]
+    }
     if {$index < 4} {
-        set y [expr {$die_margin + $partition_height + $partition_channel}]
+        set south [dict get $partitions [expr {$index + 4}]]
+        set x [expr {double([[$south getBBox] xMin]) / $dbu}]
+        set y [expr {double([[$south getBBox] yMax]) / $dbu + $partition_channel}]
         set orientation R0
     } else {
+        set south ""
+        set x $die_margin
+        if {$west ne ""} {
+            set x [expr {double([[$west getBBox] xMax]) / $dbu + $partition_channel}]
+        }
         set y $die_margin
         set orientation MX
     }
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
-    $inst setPlacementStatus FIRM
+    place_partition $inst $x $y $orientation $west $south
 }
+set channels {}
+foreach index {1 2 3} {
+    lappend channels [format "%.3f" [expr {double([[[dict get $partitions $index] getBBox] xMin] -
+        [[[dict get $partitions [expr {$index - 1}]] getBBox] xMax]) / $dbu}]]
+}
+puts [format "partition channels: %s um between the columns, %.3f um between the rows" [join $channels ", "] \
+    [expr {double([[[dict get $partitions 0] getBBox] yMin] - [[[dict get $partitions 4] getBBox] yMax]) / $dbu}]]
 
 # PINS
 # West: each FFT stream beside its partition row and the beam-weight bus input.

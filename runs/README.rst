@@ -873,11 +873,27 @@ not measured before those stages, and the table says so.
    * - R34
      - partition
      - R31's ECO again on ``93556d1`` (clock tree nodes under via stacks,
-       the slew step's pin lookup); ``--only ir,electrical,slack`` passes:
-       IR drop 0.28% and 0.27%; the whole sign-off not run yet
+       the slew step's pin lookup); ``signoff run --record``: SIGNOFF PASS
+       rim_partition, 28 checks, IR drop 0.28% and 0.27%; its B0 (15 spare
+       cells) SIGNOFF PASS, 29 checks. Rebuilt on ``354852f`` to a
+       byte-identical database
      - +3.1
      - 
      - +9.7 (FF)
+     - 0
+     - DRC passes; LVS passes
+     - 6,517.3
+     - ``r31_make_signoff.rst``
+   * - R34
+     - top
+     - flow on R34's partition views; ECO -13.7, -3.5, +4.4 ps, then -20.7
+       ps with the last round's margins and hold -8.5 ps; the trim stopped
+       at -2.2 ps; sign-off failed hold by 0.5 ps at TT on
+       ``bw_in_valid``; with ``354852f`` the trim ends at +2.8 ps. Channels
+       12.03 and 12.024 um, over 12 um: superseded by R35
+     - -20.7 (margins)
+     - 
+     - +2.8 (FF, margins)
      - 0
      - not run
      - 

@@ -224,13 +224,84 @@ paths and 20 ps at the eight partition clock pins, went from -9.0 ps to
 R34's partition views differ from R31's, the top runs again on them, and
 this trial was not signed off.
 
+R34's partition sign-off
+------------------------
+
+``signoff run -j 3 signoff/rim_partition.toml --record`` on R34's
+partition (16:57 to 17:29 UTC, beside the top's flow): SIGNOFF PASS
+rim_partition, 28 checks, ``record`` not compared since the run wrote the
+figures (``r34_partition_signoff.txt``). Setup +3.057 ps at SS, hold
++9.656 ps at FF, static IR drop 0.28% (VDD) and 0.27% (VSS), 45,895 cells
+at synthesis, cell area 6,517.3 um2, die 15,981 um2, 211,650 um of wire,
+27.10 mW on the workload at SS. Coverage 100% of lines (559) and 98.3% of
+branches; mutants 30 of 30, and 18 of 20 in control with survivors 97 and
+102 as before. DRC clean on 36 of 168 windows, LVS 0 opens and 0 shorts.
+
+Its B0, ``signoff/rim_partition.b0.toml --record`` on the B0 ECO above
+(17:31 to 18:21 UTC, 3 cores): SIGNOFF PASS rim_partition.b0, 29 checks
+(``r34_partition.b0_signoff.txt``), with the same slack and IR figures,
+27.59 mW, coverage 100% of lines (566) and 98.3% of branches, mutants 30
+of 30 and 18 of 20.
+
+The top on R34's partition views
+--------------------------------
+
+The top's flow resumed at 16:57 UTC from its saved global route (its
+stages to the clock tree had run from 16:05 UTC on R34's views, from the
+floorplan). Detailed route: 0 violations. ECO (``r34_top_eco.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup at SS before
+     - Setup after, routed
+     - Hold at FF after
+     - Pins over the slew limit
+   * - 1
+     - -13.7 ps
+     - -3.5 ps
+     - +2.0 ps
+     - 9
+   * - 2
+     - -3.5 ps
+     - +4.4 ps
+     - +9.8 ps
+     - 5
+   * - 3 (10 ps margin on ``clk``, 20 ps at the partition clock pins)
+     - +4.4 ps
+     - -20.7 ps with the margins
+     - -8.5 ps
+     - 0
+
+The hold trim then took ``input9077`` and ``hold12245``, the two buffers
+from ``bw_in_valid`` to ``u_bus_stage0/out_valid``, from SLVT to LVT and
+stopped at -2.2 ps with the ECO's view margins, since each cell was tried
+once. ``signoff run -j 4 signoff/rim_top.toml`` on that top (18:27 UTC)
+failed ``slack`` on that endpoint alone, by 0.5 ps at TT and 0.1 ps at FF
+(func) and 0.5 ps at TT (shift), with every other check that had finished
+passing; it was stopped during DRC, when the views were about to be
+written again (``r34_top_signoff.txt`` ends there). The partition's ECO
+excerpts are those of R34's own run: the logs in the build folder are now
+those of the rebuild below, with the same figures.
+
+``354852f`` lets a cell whose swap stands be tried again with its new
+master. Round 3 ran again on round 2's database with the sessions of
+``flow/eco.sh`` (its figures the same to the tenth of a picosecond) and the
+trim took both buffers on to RVT: hold +2.8 ps with the margins
+(``r34_top_eco.txt`` holds this second trim). With the mend the partition's
+ECO stage was stale, and ``make`` ran it again on R34's routed database:
+its database came out byte-identical to the one signed off above (SHA-256
+``ee366b74fc44``), so its views, GDS and B0 were not made again.
+
+The top's channels between partitions came out at 12.03 um between columns
+2 and 3 and 12.024 um between the rows, over the requirements' 12 um,
+because ``place_macro`` moved each partition by up to 0.044 um to put its
+pins on the tracks. ``05ecba3`` places each partition against its placed
+neighbours, and the top is laid out again from its floorplan as R35
+(``r35_top.rst``). This top is superseded.
+
 Not done
 --------
 
-- R34's partition has not been through the whole sign-off run, nor has
-  its B0, and the top's flow on R34's views was stopped in its global
-  route at 16:27 UTC (its stages up to the clock tree are saved). The
-  top's B0, the own scripts, the base-layer XOR, the hand-off folders and
-  the release runs have not run.
-- R31's ``--record`` figures were written in its own clone only, so
-  ``runs/signoff.csv`` still holds R30's.
+- Nothing of R34's top is signed off: it is superseded by R35.

@@ -898,6 +898,21 @@ not measured before those stages, and the table says so.
      - not run
      - 
      - ``r31_make_signoff.rst``
+   * - R35
+     - top
+     - flow on ``05ecba3`` from the floorplan on R34's partition views,
+       channels 11.982 and 11.976 um; ECO -5.9, -10.3, -0.4 ps, then +3.6
+       ps with the margins; ``signoff run --record``: SIGNOFF PASS
+       rim_top, 29 checks, setup +17.0 ps, IR drop 0.90% and 1.02%; flat
+       timing met (+5.1 ps, hold +9.7 ps). B0: 26 spare cells, sign-off
+       stopped before its verdict
+     - +17.0
+     - 
+     - +10.1 (FF)
+     - 0
+     - DRC passes; LVS passes
+     - 2,449.6
+     - ``r35_top.rst``
 
 ``make ci`` on a clean clone of commit ``0f3d044`` (2026-12-22,
 16:56 to 17:16 UTC, 19.5 minutes) reproduced R5 and R6b exactly: partition
@@ -996,3 +1011,8 @@ UTC, 35.4 minutes at ``nice`` 19, beside R29's partition ECO) passed, rc 0.
 UTC, 38.0 minutes at ``nice`` 19, beside R31's partition flow) passed, rc 0:
 the bench with case ``cutpower``, coverage, mutants, placement of both
 levels, the own checks, early sign-off, four-state and scan shift.
+
+``.ci/run`` on a clean clone of ``69d417d`` (2026-12-27, 19:39 to 20:05
+UTC, 26.1 minutes at ``nice`` 19, with an empty ``HOME``, beside R35's
+top flow) passed, rc 0, with the top placed by the new floorplan (channels
+11.982 and 11.976 um) and the floorplan check's channel item passing.
